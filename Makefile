@@ -13,7 +13,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad early clean-flow
+.PHONY: synth floorplan place cts route final scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -28,6 +28,15 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 clean-flow:
 	rm -rf $(WORK)/*/ihp-sg13g2/geranium_jd/$(VARIANT)
@@ -59,6 +68,37 @@ check-floorplan-bad:
 	fi
 	grep FAIL $(BAD)/check.log
 	while read -r line; do grep -qxF "$$line" $(BAD)/check.log || { echo "missing: $$line"; exit 1; }; done < $(BAD_CASE)/expected.txt
+
+# ----------------------------------------------------------------------------
+# Simulation of the gate netlist
+# ----------------------------------------------------------------------------
+
+NETLIST ?= $(RESULTS)/6_final.v
+SIM      = $(WORK)/sim
+
+scan-shift:
+	python3 scripts/scan_shift.py $(NETLIST) $(SIM)/scan_shift
+
+reset-sim:
+	python3 scripts/reset_sim.py $(NETLIST) $(SIM)/reset_sim
+
+# Each check must fail on its broken netlist (exit 1, not 2 for a check that
+# could not run) and name the fault.
+scan-shift-bad:
+	mkdir -p $(SIM)/scan_shift_bad
+	python3 tests/cases/scan_shift_broken/edit.py $(NETLIST) $(SIM)/scan_shift_bad/netlist.v
+	python3 scripts/scan_shift.py $(SIM)/scan_shift_bad/netlist.v $(SIM)/scan_shift_bad > $(SIM)/scan_shift_bad/check.log; \
+	status=$$?; grep -E '^(FAIL|ERROR)' $(SIM)/scan_shift_bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "scan_shift exited with $$status on a cut chain"; exit 1; fi
+	while read -r line; do grep -qF "$$line" $(SIM)/scan_shift_bad/check.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/scan_shift_broken/expected.txt
+
+reset-sim-bad:
+	mkdir -p $(SIM)/reset_sim_bad
+	python3 tests/cases/reset_sim_unreset/edit.py $(NETLIST) $(SIM)/reset_sim_bad/netlist.v
+	python3 scripts/reset_sim.py $(SIM)/reset_sim_bad/netlist.v $(SIM)/reset_sim_bad > $(SIM)/reset_sim_bad/check.log; \
+	status=$$?; grep -E '^(FAIL|ERROR)' $(SIM)/reset_sim_bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "reset_sim exited with $$status on an unreset register"; exit 1; fi
+	while read -r line; do grep -qF "$$line" $(SIM)/reset_sim_bad/check.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/reset_sim_unreset/expected.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -87,3 +87,30 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk hook places the clk trunk and hands the tree builder only the
+# taps and the gated nets. Repair follows the balance of the gate branches,
+# against the layout constraints, which leave scan free.
+export FLOW_SDC               = constraints/flow.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE      ?= 500
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.08
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Repair is done after the tree, so global routing goes straight on to the
+# antenna repair. Fill is placed ahead of detailed routing.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/hooks/fill.tcl
+export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -24,6 +24,27 @@ module apb_bridge (
   input  logic [31:0] reg_rdata
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
+  logic free_pclk;
+
+  clock_gate u_pclk_free_gate (
+    .clk         (pclk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_pclk)
+  );
+
   // ==========================================================================
   // Synchronizers
   // ==========================================================================
@@ -37,21 +58,21 @@ module apb_bridge (
   logic core_ready;
 
   sync_cell u_request_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (1'b1),
     .d     (request),
     .q     (request_core)
   );
 
   sync_cell u_acknowledge_sync (
-    .clk   (pclk),
+    .clk   (free_pclk),
     .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_apb)
   );
 
   sync_cell u_core_reset_sync (
-    .clk   (pclk),
+    .clk   (free_pclk),
     .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_ready)
@@ -159,7 +180,7 @@ module apb_bridge (
 
   assign issue = armed & request_core & ~acknowledge & ~pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed       <= 1'b0;
       pending     <= 1'b0;

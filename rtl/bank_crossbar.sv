@@ -27,6 +27,18 @@ module bank_crossbar
   output logic [1:0][63:0]    sv_rdata
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   // ==========================================================================
   // Owners
   // ==========================================================================
@@ -52,7 +64,7 @@ module bank_crossbar
 
     assign mine = SB_MEMORY ? (proc_next == BUFFER) : 1'b1;
 
-    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge free_clk or negedge rst_n) begin
       if (!rst_n) begin
         owner[i] <= '0;
       end else begin
@@ -118,10 +130,20 @@ module bank_crossbar
   for (genvar i = 0; i < MEMORIES; i++) begin : g_memory
     localparam bit NARROW = (i >= CR0) && (i < CR0 + 4);
 
+    // Each macro has an always-enabled gate of its own, placed at the macro,
+    // so that its clock leaves the trunk in its own pocket.
+    logic memory_clk;
     logic read_pending;
     logic capture_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_memory_gate (
+      .clk         (clk),
+      .enable      (1'b1),
+      .test_enable (1'b0),
+      .gclk        (memory_clk)
+    );
+
+    always_ff @(posedge memory_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pending <= 1'b0;
       end else begin
@@ -141,7 +163,7 @@ module bank_crossbar
       logic [31:0] word;
 
       sram_512x32 u_sram (
-        .clk       (clk),
+        .clk       (memory_clk),
         .req       (macro_req[i]),
         .rdata_raw (raw)
       );
@@ -156,7 +178,7 @@ module bank_crossbar
       logic [63:0] word;
 
       sram_512x64 u_sram (
-        .clk       (clk),
+        .clk       (memory_clk),
         .req       (macro_req[i]),
         .rdata_raw (raw)
       );
@@ -176,7 +198,7 @@ module bank_crossbar
   // local copy of the processing buffer for the read data
   logic read_buf;
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_buf <= 1'b0;
     end else begin

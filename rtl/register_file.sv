@@ -27,6 +27,18 @@ module register_file
   input  logic        slot_done
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   // ==========================================================================
   // Decode
   // ==========================================================================
@@ -59,7 +71,7 @@ module register_file
 
   assign resetting = ~rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
     end else begin
@@ -92,7 +104,7 @@ module register_file
   logic [2:0][3:0]        read_mid;
   logic [2:0]             read_scram;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_control   <= 1'b0;
       write_status    <= 1'b0;
@@ -129,7 +141,7 @@ module register_file
   end
 
   // one-hot read select, so the read mux is a single AND-OR
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (read) begin
       for (int n = 0; n <= WORD_CODES; n++) begin
         read_fixed[n] <= word == 10'(n);
@@ -169,7 +181,7 @@ module register_file
   logic [2:0][15:0]        scramble;
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
     end else if (write_control) begin
@@ -434,7 +446,7 @@ module register_file
   logic [7:0] slots;
 
   // a set in the cycle of the clear wins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       pivot   <= 1'b0;
       restart <= 1'b0;

@@ -13,6 +13,18 @@ module rsqrt_unit (
   output logic [2:0]  exponent
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   // ==========================================================================
   // Tables
   // ==========================================================================
@@ -38,7 +50,7 @@ module rsqrt_unit (
   logic [5:1] stage_valid;
   logic       gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin

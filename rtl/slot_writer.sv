@@ -20,6 +20,18 @@ module slot_writer
   output mem_req_t [3:0]      sw_req
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   localparam logic [9:0] LAST_CHIP = 10'(CHIPS - 1);
 
   // ==========================================================================
@@ -43,7 +55,7 @@ module slot_writer
   // fill_done leaves without a register.
   assign fill_done = complete;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       open        <= 1'b0;
       chip        <= '0;
@@ -82,7 +94,7 @@ module slot_writer
 
   logic write_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin

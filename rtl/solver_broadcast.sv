@@ -17,6 +17,18 @@ module solver_broadcast (
   output logic [31:0]      chain_value
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   localparam logic [1:0] KIND_FG = 2'd0;
   localparam logic [1:0] KIND_SV = 2'd1;
 
@@ -38,7 +50,7 @@ module solver_broadcast (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (load) begin
       central_word <= selected;
     end
@@ -47,7 +59,7 @@ module solver_broadcast (
   // chain select arrives a cycle early and is held here as one-hot
   logic [3:0][1:0] chain_pick;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     for (int m = 0; m < 4; m++) begin
       chain_pick[m] <= {(chain_lane == 2'(m)) && chain_half, (chain_lane == 2'(m)) && !chain_half};
     end

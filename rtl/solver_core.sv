@@ -38,6 +38,18 @@ module solver_core
   output logic [1:0][63:0]    so_sv_rdata
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   // The memory plan has four banks per kind, so four lanes take operands;
   // lanes beyond the fourth are built but held idle.
   localparam int BANKED = 4;
@@ -247,7 +259,7 @@ module solver_core
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     shift <= phase_shift;
   end
 

@@ -75,6 +75,18 @@ module solver_sequencer
   output logic [14:0]         rsqrt_pivot
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   // ==========================================================================
   // Encodings
   // ==========================================================================
@@ -216,7 +228,7 @@ module solver_sequencer
   // the keep attribute stops synthesis from merging them with the copies.
   logic solving;
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       proc_buf <= 1'b0;
       solving  <= 1'b0;
@@ -226,7 +238,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PH_IDLE;
     end else begin
@@ -234,7 +246,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting   <= 2'b00;
       older     <= 1'b0;
@@ -280,7 +292,7 @@ module solver_sequencer
   logic [2:0] groups;
   logic [1:0] pairs;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       count      <= 5'd1;
       count_last <= 5'd0;
@@ -428,7 +440,7 @@ module solver_sequencer
 
   assign z_coming = z_count[field] + 10'(z_pending[field]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       z_lead <= '0;
       z_lag  <= '0;
@@ -908,7 +920,7 @@ module solver_sequencer
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage       <= ST_IDLE;
       barrier     <= 1'b0;
@@ -1173,7 +1185,7 @@ module solver_sequencer
   assign transpose_write = transpose_active && !fg_busy_next && !fresh_fg_next;
   assign z_write         = z_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_active    <= 1'b0;
       result_age       <= '0;
@@ -1336,7 +1348,7 @@ module solver_sequencer
 
   // The operation is registered whether it issues or not and cleared a
   // stage later, which keeps the late issue decision off its bits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_q       <= '0;
       issue_q_valid <= 1'b0;
@@ -1404,7 +1416,7 @@ module solver_sequencer
   assign tap_row_coming       = row_active_coming ? {row_pair, 3'(row_next - 6'd14)}
                                                   : transpose_row_coming;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_lane  <= '0;
       tap_index <= '0;
@@ -1569,7 +1581,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_req    <= '0;
       fg_req    <= '0;
@@ -1605,7 +1617,7 @@ module solver_sequencer
 
   assign pivot_cycle = column_next - 6'd9;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst_n) begin
 
       // every column step ends within 12 cycles of its pivot

@@ -22,6 +22,18 @@ module solver_write_path (
   output logic [1:0][63:0]     sv_wdata
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   localparam logic [1:0] FG_VALUE  = 2'd0;
   localparam logic [1:0] FG_RESULT = 2'd1;
 
@@ -35,7 +47,7 @@ module solver_write_path (
   logic [31:0]      tap_data;
   logic [1:0][31:0] solution;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     tap_data <= lane_tap[tap_lane];
     if (z_load) begin
       solution[z_field] <= z_field ? lane_result[z_lane][63:32] : lane_result[z_lane][31:0];

@@ -20,6 +20,18 @@ module symbol_output
   output logic                sym_last
 );
 
+  // free-running branch
+  // The gate is always enabled. It gives these registers one gate on the way
+  // from the root, as on every gated branch, so that the branches match.
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (free_clk)
+  );
+
   localparam int DEPTH = 2;
 
   localparam logic [4:0] LAST_SYMBOL = 5'(SYMBOLS - 1);
@@ -45,7 +57,7 @@ module symbol_output
   assign last_pair = 3'((own_codes - 5'd1) >> 1);
   assign issue     = active & ((reserved != 2'(DEPTH)) | pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       own_codes <= 5'd1;
       active    <= 1'b0;
@@ -78,7 +90,7 @@ module symbol_output
   end
 
   // words reserved from request to the last symbol leaving the queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
@@ -105,7 +117,7 @@ module symbol_output
   logic       valid_macro;
   logic       valid_return;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       request      <= '0;
       valid_macro  <= 1'b0;
@@ -118,7 +130,7 @@ module symbol_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     address           <= base + 9'(pair);
     tag_request.field <= field;
     tag_request.both  <= 5'({pair, 1'b1}) < own_codes;
@@ -191,7 +203,7 @@ module symbol_output
   assign final_half = upper | ~head.both;
   assign pop        = load & final_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -218,7 +230,7 @@ module symbol_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (load) begin
       sym_data  <= upper ? head.word[63:32] : head.word[31:0];
       sym_first <= head.first & ~upper;

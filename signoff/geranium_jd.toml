@@ -2,14 +2,26 @@
 # geranium_jd.toml : sign-off configuration of the full outline
 # ============================================================================
 
-include = "signoff/geranium_jd.limits.toml"
+include = ["signoff/geranium_jd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+
+# flow variant whose results are judged
+[vars]
+variant = "base"
 
 # results of the flow
 [files]
-synth = "build/flow/results/ihp-sg13g2/geranium_jd/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/geranium_jd/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/geranium_jd/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/geranium_jd/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/geranium_jd/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/geranium_jd/$variant/6_final.gds"
+
+# Power is read over the workload's busy window, with every lane working. The
+# feed points are generated into the included power sources file.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "busy_start_ns"
+to_ns    = "busy_end_ns"
 
 # modes
 [[mode]]

@@ -2,8 +2,9 @@
 # fastroute.tcl : routing layers and capacity adjustments
 # ============================================================================
 
-# TopMetal2 belongs to the chip grid
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# TopMetal2 belongs to the chip grid. Clock nets that drive no register, the
+# trunk among them, stay on Metal5 and TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 
 # capacity kept back per layer
 set_global_routing_layer_adjustment Metal2    0.65

@@ -1,0 +1,174 @@
+# ============================================================================
+# clock_trunk.tcl : hand-placed clk trunk ahead of the tree builder
+# ============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_nets {}
+
+proc ::trunk_buffer {name x y input} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set inst   [odb::dbInst_create $block $master $name]
+  set site_x [expr {round($x / 0.48) * 480}]
+  set site_y [expr {round($y / 3.78) * 3780}]
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus PLACED
+
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the root
+# ----------------------------------------------------------------------------
+
+# Every register and macro on clk sits behind a clock gate, so the root
+# drives only gates.
+set root_net [[$block findBTerm clk] getNet]
+set sinks {}
+set x_min 1e9
+set x_max -1e9
+set y_min 1e9
+set y_max -1e9
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    utl::warn FLW 910 "clk reaches [$inst getName] without a gate"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend sinks $iterm $x $y
+  set x_min [expr {min($x_min, $x)}]
+  set x_max [expr {max($x_max, $x)}]
+  set y_min [expr {min($y_min, $y)}]
+  set y_max [expr {max($y_max, $y)}]
+}
+puts "clock trunk: [expr {[llength $sinks] / 3}] gates on clk,\
+  spread [format %.0f [expr {$x_max - $x_min}]] x [format %.0f [expr {$y_max - $y_min}]] um"
+
+foreach {iterm x y} $sinks {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Feed from the pin to the root
+# ----------------------------------------------------------------------------
+
+# A buffer next to the pin takes the port's weak driver off the feed, which
+# runs south down the access gap and along the spine to the root in the
+# middle of the gates' spread.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y   [expr {[$core yMax] / double($dbu) - 10.0}]
+set root_x  [expr {($x_min + $x_max) / 2.0}]
+set root_y  [expr {($y_min + $y_max) / 2.0}]
+
+set net [trunk_buffer clk_trunk_feed $pin_x $pin_y $root_net]
+set net [trunk_buffer clk_trunk_root $root_x $root_y $net]
+
+# ----------------------------------------------------------------------------
+# H-tree to sixteen taps
+# ----------------------------------------------------------------------------
+
+# Three levels split the spread east-west and a fourth north-south, so each
+# tap serves one of 8 x 2 equal fields and every tap has the same path.
+set width  [expr {$x_max - $x_min}]
+set height [expr {$y_max - $y_min}]
+set level  [list $net $root_x $root_y]
+set splits [list \
+  [list [expr {$width / 4.0}]  0] \
+  [list [expr {$width / 8.0}]  0] \
+  [list [expr {$width / 16.0}] 0] \
+  [list 0 [expr {$height / 4.0}]]]
+
+set depth 1
+foreach split $splits {
+  lassign $split dx dy
+  set next {}
+  set index 0
+  foreach {parent x y} $level {
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $dx}]
+      set child_y [expr {$y + $side * $dy}]
+      set child [trunk_buffer clk_trunk_${depth}_$index $child_x $child_y $parent]
+      lappend next $child $child_x $child_y
+      incr index
+    }
+  }
+  set level $next
+  incr depth
+}
+
+# each gate to its nearest tap
+set taps $level
+set tap_loads [dict create]
+foreach {iterm x y} $sinks {
+  set best ""
+  set best_distance 1e12
+  foreach {tap tap_x tap_y} $taps {
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  dict incr tap_loads [$best getName]
+}
+puts "clock trunk: gates per tap [dict values $tap_loads]"
+
+# ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# Double width and spacing on every layer; the global router keeps clock nets
+# that drive no register on Metal5 and TopMetal1.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach trunk_net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder works only below the taps and behind each gate. A gated
+# net that is not listed would get no tree.
+set tree_names {}
+foreach {tap x y} $taps {
+  lappend tree_names [$tap getName]
+}
+lappend tree_names [[[$block findBTerm pclk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_names [$gated getName]
+  }
+}
+
+# Clock nets above the leaves route on Metal5 and TopMetal1, so the tree is
+# built against Metal5's resistance, not the platform's blend of layers.
+set_wire_rc -clock -layer Metal5
+
+set ::env(CTS_ARGS) [list \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -apply_ndr none \
+  -repair_clock_nets \
+  -clk_nets [join $tree_names " "]]
+puts "clock trunk: [llength $::trunk_nets] trunk buffers, [llength $tree_names] nets for the tree builder"
