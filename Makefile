@@ -13,11 +13,13 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route final scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
+.PHONY: all synth floorplan place cts route final signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
+
+all: views
 
 synth:
 	$(ORFS) synth
@@ -101,8 +103,119 @@ reset-sim-bad:
 	while read -r line; do grep -qF "$$line" $(SIM)/reset_sim_bad/check.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/reset_sim_unreset/expected.txt
 
 # ----------------------------------------------------------------------------
+# Clocks, utilization and idle power
+# ----------------------------------------------------------------------------
+
+STACHECKS   = build/stachecks
+SIGNOFF_OUT = build/signoff/geranium_jd
+CLOCK_ODB  ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+UTIL_ODB   ?= $(RESULTS)/6_final.odb
+UTIL_LIMIT ?= 43
+
+# The routed block is timed on sign-off's parasitics; with CLOCK_SPEF empty,
+# a placed or clock-tree database is timed on the placement estimate.
+check-clocks:
+	python3 scripts/check_clocks.py $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --jobs 2 --out $(STACHECKS)/clocks
+
+# The check must fail on the tree with four delay cells ahead of one memory's
+# clock pin and a clock-path slew limit of 10 ps.
+CLOCK_CASE = tests/cases/clocks_late_macro
+
+check-clocks-bad:
+	mkdir -p $(STACHECKS)/bad
+	ODB=$(CLOCK_ODB) BAD_ODB=$(STACHECKS)/bad/clocks.odb $(OPENROAD) $(CLOCK_CASE)/perturb.tcl > $(STACHECKS)/bad/clocks_perturb.log
+	if python3 scripts/check_clocks.py $(STACHECKS)/bad/clocks.odb --extra-sdc $(CLOCK_CASE)/slew.sdc \
+	     --jobs 2 --out $(STACHECKS)/bad/clocks > $(STACHECKS)/bad/clocks.txt; then \
+	  echo "check_clocks passed a bad clock tree"; exit 1; \
+	fi
+	grep FAIL $(STACHECKS)/bad/clocks.txt | grep -v "ahead of the register mean"
+	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/clocks.txt || { echo "missing: $$line"; exit 1; }; done < $(CLOCK_CASE)/expected.txt
+
+utilization:
+	ODB=$(UTIL_ODB) LIMIT=$(UTIL_LIMIT) $(OPENROAD) scripts/utilization.tcl
+
+# The check must fail on the placed block with the north quarter of its core
+# removed, and leave 4,000 added fill and decap cells out of the figure.
+UTIL_CASE = tests/cases/utilization_small_core
+
+utilization-bad:
+	mkdir -p $(STACHECKS)/bad
+	ODB=$(UTIL_ODB) BAD_ODB=$(STACHECKS)/bad/utilization.odb $(OPENROAD) $(UTIL_CASE)/perturb.tcl > $(STACHECKS)/bad/utilization_perturb.log
+	if ODB=$(STACHECKS)/bad/utilization.odb LIMIT=$(UTIL_LIMIT) $(OPENROAD) scripts/utilization.tcl > $(STACHECKS)/bad/utilization.txt; then \
+	  echo "utilization passed a bad floorplan"; exit 1; \
+	fi
+	grep FAIL $(STACHECKS)/bad/utilization.txt
+	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/utilization.txt || { echo "missing: $$line"; exit 1; }; done < $(UTIL_CASE)/expected.txt
+
+# Needs a whole sign-off run's folder: its workload program and activity, its
+# layout and its typical SPEF.
+idle-power:
+	python3 scripts/idle_power.py --signoff $(SIGNOFF_OUT) --out $(STACHECKS)/idle_power
+
+# The check must fail with the windows swapped, the solver running in the
+# idle window.
+IDLE_CASE = tests/cases/idle_power_swapped
+
+idle-power-bad:
+	mkdir -p $(STACHECKS)/bad
+	if python3 scripts/idle_power.py --signoff $(SIGNOFF_OUT) --windows $(IDLE_CASE)/windows.txt \
+	     --out $(STACHECKS)/bad/idle_power > $(STACHECKS)/bad/idle_power.txt; then \
+	  echo "idle_power passed swapped windows"; exit 1; \
+	fi
+	grep FAIL $(STACHECKS)/bad/idle_power.txt
+	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/idle_power.txt || { echo "missing: $$line"; exit 1; }; done < $(IDLE_CASE)/expected.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 early:
 	signoff run signoff/geranium_jd.toml --early $(PLACED)
+
+# The whole sign-off, then the project's own checks of what it does not
+# measure. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad \
+             scan-shift scan-shift-bad reset-sim reset-sim-bad
+
+signoff: final
+	status=0; \
+	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is written in a session with one corner loaded, on
+# sign-off's parasitics of that corner.
+VIEWS     = build/views
+LIB_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CORNER_slow = slow_1p08V_125C
+CORNER_typ  = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+SRAM_slow   = slow_1p08V_125C
+SRAM_typ    = typ_1p20V_25C
+SRAM_fast   = fast_1p32V_m55C
+
+views: signoff
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/geranium_jd.gds
+	cp constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc $(VIEWS)/
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(VIEWS)/
+	ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) lib=$(CORNER_slow); sram=$(SRAM_slow) ;; \
+	    typ)  lib=$(CORNER_typ);  sram=$(SRAM_typ) ;; \
+	    fast) lib=$(CORNER_fast); sram=$(SRAM_fast) ;; \
+	  esac; \
+	  ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS) VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/$$lib.spef \
+	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$$lib.lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$$sram.lib)" \
+	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
+	done

@@ -407,25 +407,31 @@ leave at least 4.5 ns for the path between the pin and its register.
 9.1 Clock tree
 --------------
 
-clk enters on the north edge. A hand-placed trunk of sg13g2_buf_16 about
-every 600 um, on Metal5 and TopMetal1 with double width and spacing, runs
-down the access gap and along the spine to a tap in each pocket and spine
-segment. The trunk is balanced so that every tap has the same arrival at
-both corners, within 0.1 ns. The tree builder builds only below the taps.
+clk enters on the north edge. A hand-placed trunk of sg13g2_buf_16 takes it
+from a buffer next to the pin down the access gap to a root in the middle of
+the clock gates' spread, then through a four-level H to 16 taps: three levels
+split the spread east-west and the fourth north-south, so every tap has the
+same path. The trunk nets carry double width and spacing, and clock nets
+that drive no register are routed on Metal5 and TopMetal1. Each clock gate
+hangs on its nearest tap, and the tree builder builds only below the taps
+and below each gate, with leaves of at most 8 sinks, since the Liberty
+fanout limit is 8. The tree is built against Metal5's wire resistance.
 
-The insertion delay at the slow corner is budgeted at 1.2 ns for the trunk,
-0.5 ns for a clock gate and 0.6 ns for two leaf levels, 2.3 ns in all.
 Integrated clock gates (sg13g2_slgcp_1 behind clock_gate) sit at the head of
 each unit's subtree: one per lane, the reciprocal square root, the
-estimator, the response builder, each memory pocket, each slot-writer
+estimator, the response builder, each memory's read capture, each slot-writer
 branch, the output, and the register file (by write enable). The APB side is
-gated by apb_psel. The sequencer state, the handshakes and the synchronizers
-run free behind a clock gate whose enable is tied high, so that every branch
-of the tree passes one gate and the gated and free branches match. Leaves
-hold at most 8 sinks, since the Liberty fanout limit is 8.
+gated by apb_psel. The free-running registers of each unit (the sequencer
+state, the handshakes and the synchronizers among them) sit behind a gate
+whose enable is tied high, and each SRAM with its read flag has such a gate
+of its own at the macro, so that every register and macro passes exactly one
+gate on its way from the root. After the tree is built, a gate whose sinks
+arrive more than 0.1 ns ahead of the latest gate's mean gets buffers ahead of
+it, which brings the gated, free and macro branches together.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every clock
-pin of a clock, registers and macros alike, at every corner.
+pin of a clock, registers and macros alike, at every corner. A macro's clock
+reaches it at most 0.25 ns ahead of the registers' mean arrival.
 
 9.2 Power
 ---------
@@ -440,7 +446,8 @@ north-south. The block's supply pins are its TopMetal1 straps, and no shape
 is drawn on TopMetal2. The macros' Metal4 supply pins are crossed by Metal5
 and TopMetal1 straps. The static IR-drop limit is 2% per rail, with feed
 points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-The chip straps are taken as 150 um apart.
+The chip straps run east-west, each rail's 150 um apart and VSS 75 um north
+of VDD, which gives 736 VDD and 705 VSS feed points on the trial outline.
 
 9.3 Scan
 --------
@@ -460,13 +467,19 @@ tiers. The logic sits in the spine and the pockets, and the data flows west
 to east.
 
 The plan's trial core of 2,990 x 1,995 um assumed 0.74 mm2 of standard
-cells. The placed design takes 1.73 mm2 (runs record r04), and the macros
-1.821 mm2. At 43% the core is (1.73 + 1.821) / 0.43 = 8.26 mm2, which at
-1.5:1 gives 3,520 x 2,347 um. On the site grid (0.48 x 3.78 um) the core is
-3,510.72 x 2,339.82 um (8.214 mm2). The tiers keep their 784.5 um strips, so
-the spine grows from 430 to 771 um. The extra width goes to the FG pocket,
-so the west columns, the access gap and every north pin keep the plan's
-positions. The outline is fixed at RTL freeze from the final cell area.
+cells. The placed design took 1.73 mm2 (runs record r04), for which the
+trial netlist used a core of 3,510.72 x 2,339.82 um. The tiers keep their
+784.5 um strips, so the spine grew from 430 to 771 um, and the extra width
+went to the FG pocket, so that the west columns, the access gap and every
+north pin keep the plan's positions.
+
+The full outline is derived at RTL freeze from the standard-cell area with
+the clock tree, hold buffers and repair in place and without fill, which is
+1.829 mm2 (runs record r08). With the macros' 1.820 mm2, 43% gives
+(1.829 + 1.820) / 0.43 = 8.486 mm2, which at 1.5:1 is 3,567.6 x 2,378.4 um.
+On the site grid (0.48 x 3.78 um) the core is 3,567.84 x 2,377.62 um
+(8.483 mm2, 43.0%). The spine grows to 809 um and the east zone by 57 um.
+Antenna diodes added in routing are left out of the figure.
 
 The columns are listed in the following table, with positions from the
 core's west edge.
@@ -478,11 +491,11 @@ x (um)           North tier    South tier    Pocket logic
 622-1,224        CR0, CR1      CR2, CR3      response builder
 1,224-1,404      access gap    access gap    APB bridge, clock trunk
 1,404-2,366      FG0, FG1      FG2, FG3      crossbar, lanes at the mouth
-2,687-2,878      SV0           SV1           captures
-2,878-3,511      east zone     east zone     symbol output
+2,744-2,935      SV0           SV1           captures
+2,935-3,568      east zone     east zone     symbol output
 ===============  ============  ============  ==========================
 
-The spine, 771 um tall, holds the estimator in the west, the register
+The spine, 809 um tall at the full outline, holds the estimator in the west, the register
 file and sequencer at the access gap, the lanes with the reciprocal square
 root at their centre in front of the FG pockets, and the symbol output in
 the east. The rx pins sit on the west edge and the sym pins on the east
@@ -494,8 +507,9 @@ registers only.
 ==================
 
 The second revision keeps the frozen netlist and removes a strip from the
-east edge so that utilization is 48%. With unchanged cell area the core
-narrows by about 310 um. The SV column and the east zone move west, the FG
+east edge so that utilization is 48%. With unchanged cell area and height
+the core is (1.829 + 1.820) / 0.48 / 2,377.62 = 3,197.2 um wide, on the
+site grid 3,197.28 um, so it narrows by 370.56 um. The SV column and the east zone move west, the FG
 group closes up to the access gap, and every other strip stays. West and
 north pins keep their exact positions, and east pins keep their order on the
 new edge. Only buffering and sizing may change the netlist, proved

@@ -95,3 +95,9 @@ reason = "in test_mode the reset synchronizers are bypassed and scan drives each
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "held constant in each mode"
+
+# structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ignored (Geranium-JD Interface Specification, section 2)"

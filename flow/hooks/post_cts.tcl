@@ -2,15 +2,36 @@
 # post_cts.tcl : gate branch balance and timing repair after the tree
 # ============================================================================
 
-# Port budgets follow the tree, so the constraints are read again once it is
-# built. The flow's own SDC leaves scan_en and test_mode free, so that the
-# shift paths get hold repair too.
 # The tree as built is kept, so that balance and repair can be rerun alone.
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
+# Port budgets follow the tree, so the constraints are read again once it is
+# built. The flow's own SDC leaves scan_en and test_mode free, so that the
+# shift paths get hold repair too.
+# The placement constraints held scan off by case analysis, which sourcing
+# another SDC does not lift.
 set ::clock_tree_built 1
+unset_case_analysis [get_ports {scan_en test_mode}]
 source $::env(FLOW_SDC)
 set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Placement ran with scan held off by case analysis, which left these inputs
+# without a port buffer, and scan_en without a buffer tree.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y   [expr {[$box yMin] / double($dbu) - 20.0}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+repair_design_helper
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
