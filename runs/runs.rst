@@ -11,7 +11,8 @@ Geranium-JD Runs
 
 Every flow run that decided something is listed in the following table.
 Timing is func mode at slow_1p08V_125C with placement parasitics and ideal
-clocks. Area is the standard-cell area after placement without fill, and
+clocks up to r07 and propagated after that. Area is the standard-cell area
+without fill at the stage reached, and
 cells count the logic cells of synthesis without ABC buffers and ties.
 Runs r01 to r03 used the working tree before commit 970ad12, whose solver
 files still differed from that commit.
@@ -25,6 +26,8 @@ r03  pre-970ad12  placement + repair  -6.16     -5,508    .          .         .
 r04  f3c8ad9      placement + repair  -0.804    -4.2      .          .         .    1.73        92,782
 r05  3459247      placement + repair  -0.033    -0.1      .          .         .    1.73        93,584
 r06  d5fa596      placement + repair  -0.069    -0.2      .          .         .    1.70        92,604
+r07  aea81be      placement + repair  -0.110    -0.3      .          .         .    1.70        92,574
+r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 2 Records
@@ -36,3 +39,5 @@ r06  d5fa596      placement + repair  -0.069    -0.2      .          .         .
 * r04_placement.rst
 * r05_placement.rst
 * r06_placement.rst
+* r07_placement.rst
+* r08_clock_tree.rst
