@@ -28,6 +28,7 @@ r05  3459247      placement + repair  -0.033    -0.1      .          .         .
 r06  d5fa596      placement + repair  -0.069    -0.2      .          .         .    1.70        92,604
 r07  aea81be      placement + repair  -0.110    -0.3      .          .         .    1.70        92,574
 r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
+r10  43bea30      placement + repair  -0.054    -0.2      .          .         .    1.70        92,574
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 2 Records
@@ -41,3 +42,4 @@ r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .
 * r06_placement.rst
 * r07_placement.rst
 * r08_clock_tree.rst
+* r10_outline_placement.rst
