@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK      ?= build/flow
 VARIANT   ?= base
 RESULTS    = $(WORK)/results/ihp-sg13g2/geranium_jd/$(VARIANT)
+SIGNED     = $(WORK)/results/ihp-sg13g2/geranium_jd/$(VARIANT)eco
 ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 OPENROAD   = openroad -no_splash -no_init -exit
@@ -13,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
+.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -39,6 +40,19 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Repair left after routing runs on a copy of the routed database, in a
+# variant of its own, whose final report and GDS are the signed-off ones.
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)eco
+
+eco: final
+	mkdir -p $(SIGNED)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SIGNED)/
+	cp $(RESULTS)/5_route.odb $(SIGNED)/5_route_pre_eco.odb
+	cp $(RESULTS)/5_route.sdc $(SIGNED)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) do-finish do-gds
 
 clean-flow:
 	rm -rf $(WORK)/*/ihp-sg13g2/geranium_jd/$(VARIANT)
@@ -75,7 +89,7 @@ check-floorplan-bad:
 # Simulation of the gate netlist
 # ----------------------------------------------------------------------------
 
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(SIGNED)/6_final.v
 SIM      = $(WORK)/sim
 
 scan-shift:
@@ -108,9 +122,9 @@ reset-sim-bad:
 
 STACHECKS   = build/stachecks
 SIGNOFF_OUT = build/signoff/geranium_jd
-CLOCK_ODB  ?= $(RESULTS)/6_final.odb
+CLOCK_ODB  ?= $(SIGNED)/6_final.odb
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-UTIL_ODB   ?= $(RESULTS)/6_final.odb
+UTIL_ODB   ?= $(SIGNED)/6_final.odb
 UTIL_LIMIT ?= 43
 
 # The routed block is timed on sign-off's parasitics; with CLOCK_SPEF empty,
@@ -178,9 +192,9 @@ early:
 OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad \
              scan-shift scan-shift-bad reset-sim reset-sim-bad
 
-signoff: final
+signoff: eco
 	status=0; \
-	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT) || status=1; \
+	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
@@ -204,17 +218,17 @@ SRAM_fast   = fast_1p32V_m55C
 
 views: signoff
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/geranium_jd.gds
+	cp $(SIGNED)/6_final.gds $(VIEWS)/geranium_jd.gds
 	cp constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc $(VIEWS)/
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(VIEWS)/
-	ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
+	ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) lib=$(CORNER_slow); sram=$(SRAM_slow) ;; \
 	    typ)  lib=$(CORNER_typ);  sram=$(SRAM_typ) ;; \
 	    fast) lib=$(CORNER_fast); sram=$(SRAM_fast) ;; \
 	  esac; \
-	  ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS) VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
+	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/$$lib.spef \
 	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$$lib.lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$$sram.lib)" \
 	  $(OPENROAD) scripts/write_views.tcl || exit 1; \

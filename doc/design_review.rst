@@ -13,8 +13,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added four
 cases (R11 to R14). Each row below gives the failing case, its severity, the
 fix now in the Design Specification or the Interface Specification, and the
-test or run that covers it. A cover marked "planned" does not exist yet,
-because the clock tree is not built.
+test or run that covers it.
 
 2 Findings
 ==========
@@ -69,12 +68,12 @@ The findings are listed in the following table.
      - A 0.6 ns advance of the macro clocks plus the register spread exceeds the skew limit, and the macro hold at a realistic slew is 1.11 ns.
      - serious
      - Skew counts macro clock pins. The advance is at most 0.25 ns, and about 1,300 delay cells are budgeted for macro input hold.
-     - clock script over every clock pin at every corner (planned); sign-off hold at both corners (planned)
+     - check_clocks over every register and macro clock pin at both corners (runs record r09: earliest macro 0.194 ns ahead); sign-off hold at both corners (r09: 7 and 30 endpoints miss, repaired by the ECO stage)
    * - R9
      - A stock tree gives about 3.5 ns of insertion delay to the farthest sink (3,060 um).
      - serious
      - Hand-placed trunk of sg13g2_buf_16 about every 600 um on Metal5 and TopMetal1, budgeted at 2.3 ns.
-     - clock script at every corner on the routed design (planned)
+     - check_clocks on the routed design (runs record r09: 3.218 ns at the slow corner, over the limit)
    * - R10
      - A 32-lag correlator needs about 7,600 cells, not 3,500.
      - minor
@@ -94,7 +93,7 @@ The findings are listed in the following table.
      - The clock trunk has unequal taps and mixes gated and ungated branches. The sequencer is clocked at about 1.0 ns and gated slot-writer registers at 2.3 ns, 1.3 ns of skew.
      - serious
      - The trunk is balanced for equal arrival at every tap at both corners, and every ungated branch gets an always-enabled clock gate that matches the gated branches.
-     - clock script at every corner (planned)
+     - check_clocks at both corners (runs record r09: skew 0.561 ns slow and 0.281 ns fast)
    * - R14
      - An rx_first in mid-slot was undefined. A writer that counts 864 chips misaligns every later slot by 364 chips.
      - serious

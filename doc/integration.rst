@@ -56,6 +56,23 @@ tester drives every flip-flop's reset through ``rst_n`` and ``presetn``.
 6 Views
 =======
 
-The hand-off views are not built yet. The flow is complete through
-placement, and GDS, LEF, Liberty, SPEF and the east pin order follow the
-routed database.
+The hand-off views are written by ``make views`` into build/views from the
+signed-off database, as listed in the following table.
+
+=====================  =====================================================
+File                   Contents
+=====================  =====================================================
+geranium_jd.gds        layout, with the SRAM cells merged
+geranium_jd.lef        abstract with pins and obstructions
+geranium_jd_slow.lib   timing model, slow corner, written with only that
+                       corner loaded, without the SDC's driving cell
+geranium_jd_typ.lib    timing model, typical corner
+geranium_jd_fast.lib   timing model, fast corner
+geranium_jd.v          netlist
+*.spef                 parasitics of each corner from sign-off's extraction
+func.sdc               functional constraints with their sourced files
+east_pins.txt          east pins from south to north, for the second revision
+=====================  =====================================================
+
+The views of runs record r09 were written by these commands from a block
+that does not pass sign-off, and serve integration trials only.

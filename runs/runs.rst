@@ -28,6 +28,7 @@ r05  3459247      placement + repair  -0.033    -0.1      .          .         .
 r06  d5fa596      placement + repair  -0.069    -0.2      .          .         .    1.70        92,604
 r07  aea81be      placement + repair  -0.110    -0.3      .          .         .    1.70        92,574
 r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
+r09  43bea30      routed, sign-off    -1.831    -300.2    -0.100     0         0    1.85        92,574
 r10  43bea30      placement + repair  -0.054    -0.2      .          .         .    1.70        92,574
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
@@ -42,4 +43,5 @@ r10  43bea30      placement + repair  -0.054    -0.2      .          .         .
 * r06_placement.rst
 * r07_placement.rst
 * r08_clock_tree.rst
+* r09_route.rst
 * r10_outline_placement.rst
