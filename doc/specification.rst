@@ -473,13 +473,12 @@ trial netlist used a core of 3,510.72 x 2,339.82 um. The tiers keep their
 went to the FG pocket, so that the west columns, the access gap and every
 north pin keep the plan's positions.
 
-The full outline is derived at RTL freeze from the standard-cell area with
-the clock tree, hold buffers and repair in place and without fill, which is
-1.829 mm2 (runs record r08). With the macros' 1.820 mm2, 43% gives
-(1.829 + 1.820) / 0.43 = 8.486 mm2, which at 1.5:1 is 3,567.6 x 2,378.4 um.
-On the site grid (0.48 x 3.78 um) the core is 3,567.84 x 2,377.62 um
-(8.483 mm2, 43.0%). The spine grows to 809 um and the east zone by 57 um.
-Antenna diodes added in routing are left out of the figure.
+The full outline is derived at RTL freeze from the final standard-cell area
+of the routed block after its ECO stage, without fill and antenna diodes,
+which is 1.855 mm2 (runs record r11). With the macros' 1.820 mm2, 43% gives
+(1.855 + 1.820) / 0.43 = 8.545 mm2, which at 1.5:1 is 3,580.2 x 2,386.8 um.
+On the site grid (0.48 x 3.78 um) the core is 3,580.32 x 2,385.18 um
+(8.540 mm2, 43.0%). The spine grows to 816 um and the east zone by 70 um.
 
 The columns are listed in the following table, with positions from the
 core's west edge.
@@ -491,29 +490,29 @@ x (um)           North tier    South tier    Pocket logic
 622-1,224        CR0, CR1      CR2, CR3      response builder
 1,224-1,404      access gap    access gap    APB bridge, clock trunk
 1,404-2,366      FG0, FG1      FG2, FG3      crossbar, lanes at the mouth
-2,744-2,935      SV0           SV1           captures
-2,935-3,568      east zone     east zone     symbol output
+2,756-2,947      SV0           SV1           captures
+2,947-3,580      east zone     east zone     symbol output
 ===============  ============  ============  ==========================
 
-The spine, 809 um tall at the full outline, holds the estimator in the west, the register
-file and sequencer at the access gap, the lanes with the reciprocal square
-root at their centre in front of the FG pockets, and the symbol output in
-the east. The rx pins sit on the west edge and the sym pins on the east
-edge, both within the spine. Every north pin lies west of x = 1,404 um. Each
-pocket keeps a placement blockage along its strips' pin edges for capture
-registers only.
+The spine, 816 um tall at the full outline, holds the estimator in the west,
+the register file and sequencer at the access gap, the lanes with the
+reciprocal square root at their centre in front of the FG pockets, and the
+symbol output in the east. The rx pins sit on the west edge and the sym pins
+on the east edge, both within the spine. Every north pin lies west of x =
+1,404 um. Each pocket keeps a placement blockage along its strips' pin edges
+for capture registers only.
 
 11 Second revision
 ==================
 
 The second revision keeps the frozen netlist and removes a strip from the
 east edge so that utilization is 48%. With unchanged cell area and height
-the core is (1.829 + 1.820) / 0.48 / 2,377.62 = 3,197.2 um wide, on the
-site grid 3,197.28 um, so it narrows by 370.56 um. The SV column and the east zone move west, the FG
-group closes up to the access gap, and every other strip stays. West and
-north pins keep their exact positions, and east pins keep their order on the
-new edge. Only buffering and sizing may change the netlist, proved
-equivalent. Every target holds.
+the core is (1.855 + 1.820) / 0.48 / 2,385.18 = 3,209.5 um wide, on the site
+grid 3,209.28 um, so it narrows by 371.04 um. The SV column and the east
+zone move west, the FG group closes up to the access gap, and every other
+strip stays. West and north pins keep their exact positions, and east pins
+keep their order on the new edge. Only buffering and sizing may change the
+netlist, proved equivalent. Every target holds.
 
 12 Verification
 ===============
