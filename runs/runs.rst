@@ -30,6 +30,7 @@ r07  aea81be      placement + repair  -0.110    -0.3      .          .         .
 r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
 r09  43bea30      routed, sign-off    -1.831    -300.2    -0.100     0         0    1.85        92,574
 r10  43bea30      placement + repair  -0.054    -0.2      .          .         .    1.70        92,574
+r11  1d89d48      ECO on r09          -0.171    -1.1      -0.069     .         52   1.86        92,574
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 2 Records
@@ -45,3 +46,4 @@ r10  43bea30      placement + repair  -0.054    -0.2      .          .         .
 * r08_clock_tree.rst
 * r09_route.rst
 * r10_outline_placement.rst
+* r11_eco.rst

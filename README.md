@@ -29,7 +29,11 @@ Closed:
   the freeze), mutants (28 of 30 and 19 of 20), gatesim (all runs on both
   netlists from four starts), equiv, structure, crossings, placement,
   macros, grid, routing (no router violation), parasitics, corners,
-  clocks, sdc, constrained, exceptions, power, ir and lvs.
+  clocks, sdc, constrained, exceptions, power (96.0 mW over the busy
+  window), ir, lvs, drc (the kit's main and extra rules, density not
+  checked) and goals. The verdict is SIGNOFF FAIL: 25 checks pass, and
+  antenna, electrical, slack and rtl fail; runs/signoff.csv holds that
+  run's figures, written by `signoff run --record`.
 - Scan: eight chains on clk of 1,468 to 1,469 flops and one on pclk of 88,
   stitched by location, none ending on a synchronizer's first stage. The
   scan-shift simulation flushes every chain of the routed netlist (r09).
@@ -50,7 +54,9 @@ Closed:
   written in a session with one corner, netlist, SPEF, SDC and the east pin
   order) were written from r09 by the commands of `make views`.
 - The full outline is derived in the Design Specification, section 10, and
-  the floorplan is rebuilt on it (run r10, placement only).
+  the floorplan is rebuilt on it (placed and checked by CI on the commit of
+  this README;
+  run r10 placed the earlier derivation from the clock-tree area).
 
 Open (each is a row of signoff/pending or an own check that fails):
 
@@ -72,15 +78,20 @@ Open (each is a row of signoff/pending or an own check that fails):
   different, with 46 registers of the netlist and 19 of the RTL without a
   partner. equiv (final netlist against synthesis) and gatesim pass; the
   cause was not analysed in this pass.
-- drc: see signoff/pending for the state of the deck run of r09.
 - Clock insertion delay is 3.218 ns at the slow corner (limit 3.0 ns), at
   a memory's read flag, whose gate drives the macro clock pin directly
   (check_clocks, r09).
 - Idle power is 19.8% of busy power (limit 15%): 17.4 mW in the idle
   window against 87.9 mW (idle_power, r09). The always-on gates of the 14
   macros, the free-running branches and the trunk remain active.
-- Utilization of r09 is 44.6% on the trial outline (limit 43%); the derived
-  outline has not been routed.
+- Utilization of r09 is 44.6% on the trial outline (limit 43%). The full
+  outline, 3,580.32 x 2,385.18 um, is derived from the final cell area after
+  the ECO stage (r11) and passes placement, check_floorplan and the early
+  sign-off in CI; it has not been routed.
+- The ECO stage (r11) takes setup to -0.171 ns at 26 endpoints and hold to
+  20 endpoints, and leaves one antenna net, but it opens 17 clock nets,
+  most of them trunk nets, so r09 stays the block of record. The cause was
+  not found in this pass (runs/r11_eco.rst).
 - Two mutants and one control mutant survive without a test: the
   estimator's write-data constant bit 57, the sequencer's chain_row without
   reset, and the chain counter compare at 10.
@@ -104,7 +115,8 @@ the routed database in a variant of its own: timing repair on sign-off's
 parasitics of each corner (only adding, moving and resizing cells), the
 wires of every touched net removed and routed again, antenna diodes in up
 to three rounds, fill and the flow's final report and GDS. Its first run on
-r09 is recorded in runs/r11_eco.rst with what was and was not checked.
+r09 is recorded in runs/r11_eco.rst with what was and was not checked:
+drc, lvs, gatesim, rtl, power and ir were not run on its result.
 
 ## Targets
 
@@ -114,7 +126,7 @@ in the following table. Each figure names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, 43bea30 |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | -1.831 ns routed | r09 sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | -1.831 ns routed; -0.171 ns after ECO | r09 sign-off; r11 |
 | Hold, every corner | WNS >= 0 | -0.100 ns routed | r09 sign-off |
 | APB clock | 20 ns | no failing pclk path | r09 sign-off |
 | Scan shift | 25 MHz, chains within 10% | 1,468-1,469 and 88, flushed | r09 |
@@ -124,7 +136,7 @@ in the following table. Each figure names the run that produced it.
 | Idle power | at most 15% of busy | 19.8% | r09 |
 | Static IR drop | at most 2% per rail | passes | r09 sign-off |
 | Utilization | 43% | 44.6% on the trial outline | r09 |
-| Outline | 1.5:1 at 43% | 3,567.84 x 2,377.62 um derived | r10 |
+| Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um derived | r11 area |
 | Logic cells | planned 31,000, bar 93,000 | 92,574 | r09 sign-off |
 | Second revision | 48% utilization | not started | . |
 
