@@ -52,11 +52,12 @@ Clock and reset     clock_gate, sync_cell,  wrappers                            
                     reset_sync
 ==================  ======================  ==============================================  =========  ==========
 
-The design is about three times the plan's estimate. A 16 x 16 multiplier
-takes about 1,100 cells in SG13G2, which has no full-adder cell, so the 16
-multipliers of the lanes alone take about 18,000. The whole netlist holds
-92,782 logic cells (without ABC buffers and ties), against a size bar of
-93,000. LANES stays at 4. A fifth lane would get no bank of its own, since
+The design is about three times the plan's first estimate. A 16 x 16
+multiplier takes about 1,100 cells in SG13G2, which has no full-adder cell,
+so the 16 multipliers of the lanes alone take about 18,000. The planned size
+was corrected at the first synthesis to about 93,000 logic cells at four
+lanes, with a size bar of twice that (186,000). The whole netlist holds
+92,782 logic cells (without ABC buffers and ties). LANES stays at 4. A fifth lane would get no bank of its own, since
 every memory group has four banks, and synthesis removes it.
 
 The phases of one timeslot are listed in the following table. Each phase

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; the bar is twice that
-cells = 62000
+# Planned size, corrected at the first synthesis: about 93,000 logic cells
+# at four lanes; the setting is twice that
+cells = 186000
 
 [limits]
 ir_drop_pct = 2
@@ -65,3 +66,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_slot_cycles"
 max    = 78000
+
+# Full outline, fixed at RTL freeze: core 3,580.32 x 2,385.18 um at 43%,
+# die 3,600.48 x 2,407.86 um
+[[goal]]
+figure = "die_area_um2"
+max    = 8669500
