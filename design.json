@@ -22,6 +22,7 @@
     "rtl/symbol_output.sv",
     "rtl/register_file.sv",
     "rtl/apb_bridge.sv",
+    "rtl/wake_control.sv",
     "rtl/geranium_jd.sv"
   ],
   "inc": [],
@@ -71,7 +72,11 @@
       "+test=both_resets +seed=2",
       "+test=neighbor",
       "+test=midamble",
-      "+test=saturate +seed=6"
+      "+test=saturate +seed=6",
+      "+test=wake",
+      "+test=apb_idle",
+      "+test=idle_reset",
+      "+test=chain_reset"
     ]
   },
   "spec": "doc/specification.rst",

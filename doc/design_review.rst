@@ -100,9 +100,80 @@ The findings are listed in the following table.
      - rx_first always restarts the buffer at chip 0 and discards the partial slot with STATUS.RESTART (Interface Specification 3.2).
      - bench run framing (rx_first early, late, missing, and with chip 863)
 
-3 Budgets found consistent
+3 Core clock stop
+=================
+
+Run r12 measured idle power at 20.0% of busy power against the limit of
+15%, so the plan was changed to stop the core clock at a gate at the root of
+the tree while no timeslot is in flight (Design Specification, section 9.1,
+and Interface Specification, section 7). The changed plan was reviewed
+against the requirements alone before the RTL was written. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R15
+     - An APB write while the clock is stopped is lost if the register file passes it to a stopped unit as a pulse, a sticky bit or a clocked read.
+     - serious
+     - None needed: the register file drives the stopped units only with levels (the configuration and its per-slot copies), and every read comes from always-on registers or the held outputs of stopped ones. The Interface Specification, section 7, states this.
+     - bench run apb_idle (configuration written while stopped is used by the next timeslot)
+   * - R16
+     - The plan did not show that 15% is met: nothing in it estimated what stays on.
+     - minor
+     - The r12 idle window split by unit: with the root gate closed about 1.5 mW remains, about 2% (Design Specification, section 9.2).
+     - idle_power on the closing run
+   * - R17
+     - A power tool that gives clock pins the SDC's rate would count a stopped tree as running.
+     - minor
+     - The idle-power script takes every pin's activity from the simulation of the routed netlist and reads no clock from the constraints.
+     - idle_power (annotated share printed; it fails on swapped windows)
+   * - R18
+     - The always-on and gated halves share no clock path below the root, and a gate's delay does not track a buffer's over the corners.
+     - serious
+     - A second gate at the root, enable tied high, clocks the always-on units, so both halves start with the same cell.
+     - check_clocks at both corners and modes; sign-off hold at every corner
+   * - R19
+     - The root gate's enable comes from a leaf register about 3 ns late and must reach the root within the cycle; a drive-1 gate may not drive the trunk.
+     - timing risk
+     - The gate is fixed at the root beside the root buffer, which it alone drives. The enable path is timed by the gate cell's setup and hold checks on GATE.
+     - sign-off slack at both corners
+   * - R20
+     - The wake controller's run flag is set asynchronously by the core reset, so it changes at the root gate without timing.
+     - minor
+     - Kept: like every register of the core it resets asynchronously. The change happens only while the whole core is in reset, and a runt pulse then reaches only registers held in reset.
+     - four-state reset simulation of the routed netlist
+   * - R21
+     - A source that holds rx_valid high while rx_ready is low, or offers filler ahead of rx_first, kept the clock running forever.
+     - serious
+     - Only a chip accepted with rx_first starts the clock; an open timeslot, a pending write, BUSY, QUEUED and sym_valid keep it running.
+     - bench run wake (rx_valid held with CONTROL.ENABLE at 0)
+   * - R22
+     - The stop count was stated as 16 cycles, while the gated units get 17 edges after the last active cycle.
+     - minor
+     - The Interface Specification, section 7, states 17 edges and the reset value of STATUS while the clock runs after a reset.
+     - bench check of every clk edge against the ports' activity, in every run
+   * - R23
+     - One offset of rx_first after the stop does not cover the closing edge.
+     - minor
+     - rx_first is offered at each edge around the stop.
+     - bench run wake
+   * - R24
+     - The wake rule left out what an integrator needs: port latency, the stop latency, APB at any time, clk needed for APB, reset while stopped.
+     - minor
+     - The Interface Specification, section 7, covers each.
+     - .
+
+4 Budgets found consistent
 ==========================
 
 The trial core and the narrowing to 48%, the pin counts on each edge, the
-memory capacities, the macro read path, the idle power estimate (about 6%)
-and the static IR drop were recomputed and found consistent.
+memory capacities, the macro read path and the static IR drop were
+recomputed and found consistent. The idle power estimate of the plan (about
+6%) was not: run r12 measured 20.0% (section 3).

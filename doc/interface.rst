@@ -163,8 +163,8 @@ Address         Name        Type  Reset       Fields
 ==============  ==========  ====  ==========  =============================================
 0x000           ID          RO    0x474A4401  identification
 0x004           CONTROL     RW    0x0         [0] ENABLE: slot port accepts chips
-0x008           STATUS      mix   0x0         [0] PIVOT W1C, [1] RESTART W1C, [2] BUSY RO,
-                                              [3] QUEUED RO, [15:8] SLOTS RO
+0x008           STATUS      mix   0x10        [0] PIVOT W1C, [1] RESTART W1C, [2] BUSY RO,
+                                              [3] QUEUED RO, [4] CLOCK RO, [15:8] SLOTS RO
 0x00C           SCALE       RW    0x0         per-slot, [2:0] RESP_SHIFT, [12:8] GRAM_SHIFT,
                                               [20:16] MF_SHIFT
 0x010           LOADING     RW    0x0         per-slot, [15:0] diagonal loading
@@ -192,7 +192,8 @@ floor (Design Specification section 4.9). STATUS.RESTART is set by rule 1 of
 section 3.2. Both are cleared by writing 1. STATUS.BUSY is high while a
 timeslot is in processing or output, STATUS.QUEUED while a completed timeslot
 waits to start, and STATUS.SLOTS counts timeslots whose last soft symbol has
-been transferred, modulo 256.
+been transferred, modulo 256. STATUS.CLOCK is 1 while the core clock runs
+and 0 while it is stopped (section 7).
 
 5.3 Accesses that meet
 ----------------------
@@ -252,3 +253,47 @@ Asserted together for at least the minimum length, from any state, both
 resets leave the block as after power-up with every register at its reset
 value. Scan is not part of this behaviour: in ``test_mode`` both reset
 synchronizers are bypassed.
+
+7 Idle and wake
+===============
+
+The core clock stops when no timeslot is in flight, so that an idle block
+draws little more than leakage. The slot writer, the register file, the core
+side of the APB bridge, the core reset synchronizer and the wake controller
+stay on ``clk``. Every other unit, the 14 memories included, is clocked
+behind a gate at the root of the clock tree.
+
+A cycle of ``clk`` is active when a chip is accepted with ``rx_first`` high,
+a timeslot is open in the slot writer or one of its writes is pending,
+STATUS.BUSY or STATUS.QUEUED is 1, or ``sym_valid`` is high. The core clock
+passes 17 rising edges after the last active cycle and then stops, so that
+STATUS.CLOCK reads 0 from the 17th edge. An active cycle restarts it: the
+rising edge that ends that cycle is followed by a running core clock.
+``rx_valid`` alone starts nothing, so a source that holds it high while
+``rx_ready`` is low, or offers chips ahead of ``rx_first``, leaves the clock
+stopped. A timeslot left open (CONTROL.ENABLE cleared in mid-timeslot)
+keeps the clock running until it completes or a new ``rx_first`` replaces
+it.
+
+The stop is not visible at the slot port. ``rx_ready`` follows section 3.1
+whether the core clock runs or not, so with CONTROL.ENABLE at 1 it is high
+while the clock is stopped. A chip offered then is accepted in the same cycle,
+as when the clock runs, and its write reaches the memories at the first edge
+of the restarted clock. ``rx_first`` therefore needs no wake-up time, and the
+timeslot is processed as if the clock had never stopped. ``sym_valid`` is low
+while the clock is stopped, and ``sym_ready`` may be at either level.
+
+An APB access is served at any time with the latency of section 5.1, since
+the bridge and the register file stay on ``clk``, which must therefore run
+whenever the block may be accessed. The register file drives the stopped
+units only with levels (the configuration and its per-slot copies), so a
+write while the clock is stopped takes effect as when it runs. A read returns
+the values held at the stop.
+
+A core reset while the clock is stopped resets every register, clocked or
+not. The wake controller leaves reset with the clock running, so STATUS
+reads 0x10 after a reset until the clock first stops, 17 edges after the
+core leaves reset unless a timeslot arrives. An APB reset while the clock is
+stopped acts on the APB side only (section 6.2) and leaves the core clock
+stopped. With ``scan_en`` high the gate is open, so scan shift clocks every
+register.

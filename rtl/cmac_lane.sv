@@ -222,7 +222,7 @@ module cmac_lane (
   logic [1:0]  scale_slot_3;
   logic        writeback_3;
   logic [2:0]  exponent_3;
-  logic [9:0]  scale_mask_3;
+  logic [6:0]  scale_mask_3;
   logic        acc_3;
 
   logic       emit_4;
@@ -309,7 +309,11 @@ module cmac_lane (
     scale_slot_3   <= scale_slot_2;
     writeback_3    <= writeback_2;
     exponent_3     <= exponent_2;
-    for (int i = 0; i < 10; i++) begin
+
+    // Mask bits 7 to 9 are always set because 29 - e is at most 29. They
+    // are constants, not flip-flops, since an un-reset flip-flop that only
+    // ever loads 1 starts at 0 in the RTL to netlist comparison.
+    for (int i = 0; i < 7; i++) begin
       scale_mask_3[i] <= (5'(22 + i) >= 5'd29 - 5'(exponent_2));
     end
 
@@ -414,7 +418,7 @@ module cmac_lane (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      scaled[16*n +: 16] = saturate_scaled(product_3[n], exponent_3, scale_mask_3);
+      scaled[16*n +: 16] = saturate_scaled(product_3[n], exponent_3, {3'b111, scale_mask_3});
     end
   end
 

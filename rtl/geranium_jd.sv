@@ -38,6 +38,33 @@ module geranium_jd #(
   assign scan_out = '0;
 
   // ==========================================================================
+  // Clock branches
+  // ==========================================================================
+
+  // Two gates share the root of the tree. The root gate stops the core
+  // clock while no timeslot is in flight. The always-on units (slot writer,
+  // registers, the bridge's core side, the core reset synchronizer and the
+  // wake controller) sit behind a gate that never closes, so that both
+  // branches start with the same cell at every corner.
+  logic awake_clk;
+  logic core_clk;
+  logic run;
+
+  clock_gate u_awake_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (awake_clk)
+  );
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (scan_en),
+    .gclk        (core_clk)
+  );
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -45,7 +72,7 @@ module geranium_jd #(
   logic apb_rst_n;
 
   reset_sync u_core_reset (
-    .clk         (clk),
+    .clk         (awake_clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst_n       (core_rst_n)
@@ -56,6 +83,31 @@ module geranium_jd #(
     .rst_n_async (presetn),
     .test_mode   (test_mode),
     .rst_n       (apb_rst_n)
+  );
+
+  // ==========================================================================
+  // Core clock stop
+  // ==========================================================================
+
+  logic slot_open;
+  logic write_pending;
+  logic busy;
+  logic queued;
+  logic slot_start;
+
+  // Chips offered while rx_ready is low, or ahead of rx_first, start nothing
+  assign slot_start = rx_valid & rx_ready & rx_first;
+
+  wake_control u_wake_control (
+    .clk           (awake_clk),
+    .rst_n         (core_rst_n),
+    .slot_start    (slot_start),
+    .slot_open     (slot_open),
+    .write_pending (write_pending),
+    .busy          (busy),
+    .queued        (queued),
+    .sym_valid     (sym_valid),
+    .run           (run)
   );
 
   // ==========================================================================
@@ -80,7 +132,7 @@ module geranium_jd #(
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .clk         (clk),
+    .clk         (awake_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
@@ -99,12 +151,10 @@ module geranium_jd #(
   logic      proc_buf;
   logic      set_pivot;
   logic      set_restart;
-  logic      busy;
-  logic      queued;
   logic      slot_done;
 
   register_file u_register_file (
-    .clk         (clk),
+    .clk         (awake_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
@@ -123,7 +173,8 @@ module geranium_jd #(
     .set_restart (set_restart),
     .busy        (busy),
     .queued      (queued),
-    .slot_done   (slot_done)
+    .slot_done   (slot_done),
+    .run         (run)
   );
 
   // ==========================================================================
@@ -134,19 +185,21 @@ module geranium_jd #(
   mem_req_t [3:0] sw_req;
 
   slot_writer u_slot_writer (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .enable      (enable),
-    .rx_valid    (rx_valid),
-    .rx_first    (rx_first),
-    .rx_data     (rx_data),
-    .rx_ready    (rx_ready),
-    .buf_busy    (buf_busy),
-    .fill_buf    (fill_buf),
-    .fill_done   (fill_done),
-    .set_restart (set_restart),
-    .sw_req      (sw_req)
+    .clk           (awake_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .enable        (enable),
+    .rx_valid      (rx_valid),
+    .rx_first      (rx_first),
+    .rx_data       (rx_data),
+    .rx_ready      (rx_ready),
+    .buf_busy      (buf_busy),
+    .fill_buf      (fill_buf),
+    .fill_done     (fill_done),
+    .set_restart   (set_restart),
+    .slot_open     (slot_open),
+    .write_pending (write_pending),
+    .sw_req        (sw_req)
   );
 
   // ==========================================================================
@@ -161,7 +214,7 @@ module geranium_jd #(
   logic [3:0][63:0]    est_fg_rdata;
 
   midamble_estimator u_midamble_estimator (
-    .clk      (clk),
+    .clk      (core_clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .start    (est_start),
@@ -181,7 +234,7 @@ module geranium_jd #(
   mem_req_t [3:0]      rb_cr_req;
 
   response_builder u_response_builder (
-    .clk      (clk),
+    .clk      (core_clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .start    (rb_start),
@@ -205,7 +258,7 @@ module geranium_jd #(
   solver_core #(
     .LANES (LANES)
   ) u_solver_core (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .fill_done    (fill_done),
@@ -241,7 +294,7 @@ module geranium_jd #(
   // ==========================================================================
 
   symbol_output u_symbol_output (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .start     (out_start),

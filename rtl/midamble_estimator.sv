@@ -750,7 +750,9 @@ module midamble_estimator
 
   logic [1:0]        sb_en;
   logic [1:0]        sb_we;
-  logic [1:0][8:0]   sb_addr;
+  logic              sb_load;
+  logic [8:0]        sb_address;
+  logic [1:0][6:0]   sb_addr;
   logic [47:0]       sb_wdata;
   logic              sb_high;
   logic [3:0]        fg_en;
@@ -811,17 +813,33 @@ module midamble_estimator
     end
   end
 
-  // slot buffer addresses and corrected chips
+  // slot buffer addresses
+  assign sb_load = issue_pass_read || remove_read || remove_write;
+
+  always_comb begin
+    if (issue_pass_read) begin
+      sb_address = MID_WORD + 9'(issue_index[6:1]);
+    end else if (remove_read) begin
+      sb_address = remove_address;
+    end else begin
+      sb_address = fix_address;
+    end
+  end
+
+  // Every word the estimator touches lies in 176..255, so only the low
+  // seven bits are registered and the upper two are wired as 01. A
+  // register for them would only ever load constants.
   always_ff @(posedge gclk) begin
-    for (int side = 0; side < 2; side++) begin
-      if (issue_pass_read) begin
-        sb_addr[side] <= MID_WORD + 9'(issue_index[6:1]);
-      end else if (remove_read) begin
-        sb_addr[side] <= remove_address;
-      end else if (remove_write) begin
-        sb_addr[side] <= fix_address;
+    if (sb_load) begin
+      assert (sb_address >= 9'd128 && sb_address <= 9'd255);
+      for (int side = 0; side < 2; side++) begin
+        sb_addr[side] <= sb_address[6:0];
       end
     end
+  end
+
+  // corrected chips
+  always_ff @(posedge gclk) begin
     if (remove_fix) begin
       sb_wdata <= chips_fixed;
       sb_high  <= fix_word[2:0] != 3'd7;
@@ -859,7 +877,7 @@ module midamble_estimator
     for (int side = 0; side < 2; side++) begin
       sb_req[side].en    = sb_en[side];
       sb_req[side].we    = sb_we[side];
-      sb_req[side].addr  = sb_addr[side];
+      sb_req[side].addr  = {2'b01, sb_addr[side]};
       sb_req[side].wdata = {16'd0, sb_wdata};
       sb_req[side].wmask = {16'd0, {24{sb_high}}, 24'hFF_FFFF};
     end

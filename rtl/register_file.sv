@@ -24,7 +24,8 @@ module register_file
   input  logic        set_restart,
   input  logic        busy,
   input  logic        queued,
-  input  logic        slot_done
+  input  logic        slot_done,
+  input  logic        run
 );
 
   // free-running branch
@@ -470,7 +471,7 @@ module register_file
   always_comb begin
     read_value = ({32{read_fixed[WORD_ID]}}        & ID_VALUE)
                | ({32{read_fixed[WORD_CONTROL]}}   & 32'(enable))
-               | ({32{read_fixed[WORD_STATUS]}}    & {16'd0, slots, 4'd0, queued, busy, restart, pivot})
+               | ({32{read_fixed[WORD_STATUS]}}    & {16'd0, slots, 3'd0, run, queued, busy, restart, pivot})
                | ({32{read_fixed[WORD_SCALE]}}     & {11'd0, mf_shift, 3'd0, gram_shift, 5'd0, resp_shift})
                | ({32{read_fixed[WORD_LOADING]}}   & 32'(loading))
                | ({32{read_fixed[WORD_THRESHOLD]}} & 32'(threshold))

@@ -17,6 +17,8 @@ module slot_writer
   output logic                fill_buf,
   output logic                fill_done,
   output logic                set_restart,
+  output logic                slot_open,
+  output logic                write_pending,
   output mem_req_t [3:0]      sw_req
 );
 
@@ -54,6 +56,8 @@ module slot_writer
   // The copy of the configuration is taken in the cycle of chip 863, so
   // fill_done leaves without a register.
   assign fill_done = complete;
+
+  assign slot_open = open;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,6 +105,8 @@ module slot_writer
       write_valid <= store;
     end
   end
+
+  assign write_pending = write_valid;
 
   for (genvar b = 0; b < 2; b++) begin : g_branch
     logic        branch_clk;

@@ -87,6 +87,26 @@ module solver_sequencer
     .gclk        (free_clk)
   );
 
+  // The SB and SV request registers sit at their macros on the west and east
+  // sides of the die. Each group has a free-running gate of its own, so that
+  // no branch of the clock tree spans the die.
+  logic sb_request_clk;
+  logic sv_request_clk;
+
+  clock_gate u_sb_request_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (sb_request_clk)
+  );
+
+  clock_gate u_sv_request_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gclk        (sv_request_clk)
+  );
+
   // ==========================================================================
   // Encodings
   // ==========================================================================
@@ -1581,12 +1601,27 @@ module solver_sequencer
     end
   end
 
+  // memory requests
+  always_ff @(posedge sb_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_req <= '0;
+    end else begin
+      sb_req <= sb_next;
+    end
+  end
+
+  always_ff @(posedge sv_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sv_req <= '0;
+    end else begin
+      sv_req <= sv_next;
+    end
+  end
+
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sb_req    <= '0;
       fg_req    <= '0;
       cr_req    <= '0;
-      sv_req    <= '0;
       fg_source <= '0;
       fg_root   <= '0;
       root_half <= 1'b0;
@@ -1595,10 +1630,8 @@ module solver_sequencer
       z_field   <= 1'b0;
       z_lane    <= '0;
     end else begin
-      sb_req    <= sb_next;
       fg_req    <= fg_next;
       cr_req    <= cr_next;
-      sv_req    <= sv_next;
       fg_source <= fg_source_next;
       fg_root   <= fg_root_next;
       root_half <= column_index[2];

@@ -17,13 +17,17 @@ module geranium_jd_tb;
   localparam int META_WORDS = 1 + 3 * MAX_SLOTS;
   localparam int REG_WORDS  = 1024;
 
-  localparam logic [11:0] ID_ADDR        = 12'h000;
-  localparam logic [11:0] CONTROL_ADDR   = 12'h004;
-  localparam logic [11:0] STATUS_ADDR    = 12'h008;
-  localparam logic [11:0] LOADING_ADDR   = 12'h010;
-  localparam logic [11:0] THRESHOLD_ADDR = 12'h014;
-  localparam logic [11:0] CODES_ADDR     = 12'h018;
-  localparam logic [31:0] ID_VALUE       = 32'h474A_4401;
+  localparam logic [11:0] ID_ADDR         = 12'h000;
+  localparam logic [11:0] CONTROL_ADDR    = 12'h004;
+  localparam logic [11:0] STATUS_ADDR     = 12'h008;
+  localparam logic [11:0] SCALE_ADDR      = 12'h00C;
+  localparam logic [11:0] LOADING_ADDR    = 12'h010;
+  localparam logic [11:0] THRESHOLD_ADDR  = 12'h014;
+  localparam logic [11:0] CODES_ADDR      = 12'h018;
+  localparam logic [11:0] OWN_CODE15_ADDR = 12'h07C;
+  localparam logic [11:0] INT_CODE7_ADDR  = 12'h09C;
+  localparam logic [31:0] ID_VALUE        = 32'h474A_4401;
+  localparam logic [31:0] STATUS_RESET    = 32'h0000_0010;
 
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam real    TIME_LIMIT_NS   = 30.0e6;
@@ -34,6 +38,12 @@ module geranium_jd_tb;
   localparam real    PCLK_OFFSET_NS  = 3.7;
   localparam longint SETTLE_CYCLES   = 16;
   localparam real    DRIVE_NS        = 1.0;
+
+  // core clock stop, with a lag for STATUS.BUSY falling after the last soft symbol
+  localparam longint QUIET_CYCLES    = 16;
+  localparam longint STOP_LAG        = 4;
+  localparam int     EDGE_RING       = 4096;
+  localparam longint SLOT_CYCLES_MAX = 78000;
 
   // chip pacing
   localparam int PACE_FAST   = 0;
@@ -199,6 +209,19 @@ module geranium_jd_tb;
   bit          poll_stop;
   bit          pulse_stop;
 
+  // core clock model and root gate monitor
+  int          release_edges;
+  longint      quiet;
+  longint      quiet_before;
+  longint      last_activity;
+  longint      core_edges;
+  bit          edge_passed [0:EDGE_RING-1];
+  longint      access_quiet_min;
+  longint      access_quiet_max;
+  longint      request_edge;
+  longint      request_quiet;
+  longint      last_first_cycle;
+
   // ==========================================================================
   // Failure and small helpers
   // ==========================================================================
@@ -222,6 +245,10 @@ module geranium_jd_tb;
 
   function automatic real pick_ns(input real low, input real high);
     return low + (high - low) * real'($urandom_range(1000, 0)) / 1000.0;
+  endfunction
+
+  function automatic int ring_index(input longint edge_number);
+    return int'(edge_number % longint'(EDGE_RING));
   endfunction
 
   function automatic logic [31:0] reg_mask(input int word);
@@ -457,8 +484,11 @@ module geranium_jd_tb;
           fail("rx_ready high while CONTROL.ENABLE is 0");
         if (rx_ready && in_flight >= 2)
           fail("rx_ready high while both slot buffers hold unfinished timeslots");
-        if (rx_valid && rx_ready)
+        if (rx_valid && rx_ready) begin
+          if (rx_first)
+            last_first_cycle = cycle;
           model_chip(tag_slot, tag_chip, rx_first);
+        end
 
         // symbol port
         if (hold_active) begin
@@ -497,6 +527,51 @@ module geranium_jd_tb;
         if (apb_pready && presetn_high_edges <= 2)
           fail("apb_pready high during the APB reset release");
       end
+    end
+  end
+
+  // ==========================================================================
+  // Core clock stop
+  // ==========================================================================
+
+  // Activity as seen at the ports. The design may hold its own activity a
+  // little longer (STATUS.BUSY after the last soft symbol), never shorter.
+  // rx_valid alone is no activity.
+  always @(posedge clk) begin
+    bit active;
+    bit passed;
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges < 3)
+      release_edges++;
+    active       = !rst_n || release_edges <= 2 || (rx_valid && rx_ready && rx_first) || sym_valid || in_flight > 0 || open;
+    quiet_before = quiet;
+    quiet        = active ? 0 : quiet + 1;
+    if (active)
+      last_activity = cycle;
+    if (apb_phase != 0) begin
+      if (quiet < access_quiet_min)
+        access_quiet_min = quiet;
+      if (quiet > access_quiet_max)
+        access_quiet_max = quiet;
+      if (dut.reg_req && request_edge < 0) begin
+        request_edge  = cycle;
+        request_quiet = quiet;
+      end
+    end
+
+    // Edge t reaches core_clk when run was 1 after edge t-1, or when rst_n
+    // has fallen since, because a core reset sets run asynchronously.
+    #0.1;
+    passed = dut.core_clk === 1'b1;
+    edge_passed[ring_index(cycle)] = passed;
+    if (passed)
+      core_edges++;
+    if (armed && !failed) begin
+      if (!passed && quiet_before <= QUIET_CYCLES)
+        fail($sformatf("root clock gate held a clk edge %0d cycles after activity at the ports", quiet_before));
+      if (passed && rst_n && quiet_before > QUIET_CYCLES + STOP_LAG)
+        fail($sformatf("core clock still running %0d cycles after the last activity at the ports", quiet_before));
     end
   end
 
@@ -612,6 +687,9 @@ module geranium_jd_tb;
     access_restart_events = restart_events;
     access_resets         = core_resets;
     access_cycle          = cycle;
+    access_quiet_min      = quiet;
+    access_quiet_max      = quiet;
+    request_edge          = -1;
     enable_before         = shadow[1][0];
     if (write && word == 1 && wdata[0])
       enable_off = 0;
@@ -712,10 +790,16 @@ module geranium_jd_tb;
 
   function automatic void check_status(input logic [31:0] value);
     bit upper;
-    if (value[31:16] != 16'h0 || value[7:4] != 4'h0)
+    if (value[31:16] != 16'h0 || value[7:5] != 3'h0)
       fail($sformatf("STATUS %h has reserved bits set", value));
     if (core_resets != access_resets)
       return;
+
+    // CLOCK is known when the quiet count stayed on one side of the stop through the access
+    if (!value[4] && access_quiet_max <= QUIET_CYCLES)
+      fail($sformatf("STATUS.CLOCK 0 with at most %0d quiet cycles during the access", access_quiet_max));
+    if (value[4] && access_quiet_min > QUIET_CYCLES + STOP_LAG)
+      fail($sformatf("STATUS.CLOCK 1 with at least %0d quiet cycles before the access", access_quiet_min));
     if (flight_events == access_flight_events && access_cycle - last_flight_cycle >= SETTLE_CYCLES) begin
       if (value[2] != (in_flight > 0))
         fail($sformatf("STATUS.BUSY %b with %0d timeslots outstanding", value[2], in_flight));
@@ -950,6 +1034,56 @@ module geranium_jd_tb;
   endtask
 
   // ==========================================================================
+  // Core clock stop sequences
+  // ==========================================================================
+
+  // STATUS reads until CLOCK reads 0
+  task automatic wait_clock_stopped();
+    logic [31:0] value;
+    int          reads;
+    reads = 0;
+    do begin
+      apb_read_value(STATUS_ADDR, value);
+      reads++;
+      if (value[4] && reads == 20)
+        fail($sformatf("STATUS.CLOCK still 1 after %0d reads and %0d quiet cycles", reads, quiet));
+    end while (value[4] && !failed);
+  endtask
+
+  task automatic wait_quiet(input longint count);
+    while (quiet < count && !failed)
+      @(posedge clk);
+  endtask
+
+  // clk edges from the last activity to the first edge held by the root gate
+  function automatic longint stop_distance();
+    for (longint edge_number = last_activity + 1; edge_number <= cycle; edge_number++)
+      if (!edge_passed[ring_index(edge_number)])
+        return edge_number - last_activity;
+    return -1;
+  endfunction
+
+  // chip 0 of slot s sampled at clk edge target, called right after an edge
+  task automatic send_slot_at(input int s, input longint target);
+    if (target <= cycle)
+      fail($sformatf("bench error: edge %0d already passed", target));
+    while (cycle < target - 1 && !failed)
+      @(posedge clk);
+    #(DRIVE_NS);
+    rx_valid = 1'b1;
+    rx_first = 1'b1;
+    rx_data  = chip_mem[s * CHIPS];
+    tag_slot = s;
+    tag_chip = 0;
+    @(posedge clk);
+    if (rx_ready !== 1'b1)
+      fail($sformatf("rx_ready low at edge %0d, where rx_first was offered with CONTROL.ENABLE 1 and no timeslot in flight", target));
+    send_chips(s, 1, CHIPS - 1, 0, PACE_FAST);
+    if (last_first_cycle != target)
+      fail($sformatf("rx_first offered at edge %0d was accepted at edge %0d", target, last_first_cycle));
+  endtask
+
+  // ==========================================================================
   // Reset injection into an APB access
   // ==========================================================================
 
@@ -999,10 +1133,12 @@ module geranium_jd_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    real    busy_start;
-    real    busy_end;
-    real    idle_start;
-    real    idle_end;
+    real         busy_start;
+    real         busy_end;
+    real         idle_start;
+    real         idle_end;
+    longint      edges;
+    logic [31:0] value;
     stage = "workload";
     load_case("workload");
     ready_mode = READY_HIGH;
@@ -1012,14 +1148,25 @@ module geranium_jd_tb;
     busy_start = complete_times[0];
     busy_end   = last_symbol_time;
 
-    // idle window
+    // idle window, with one STATUS read inside it
     stage = "idle window";
     wait_cycles(200);
     idle_start = $realtime;
-    #21000.0;
+    edges      = core_edges;
+    fork
+      #21000.0;
+      begin
+        #1000.0;
+        apb_read_value(STATUS_ADDR, value);
+        if (value[4])
+          fail("STATUS.CLOCK 1 in the idle window");
+      end
+    join
     idle_end = $realtime;
     if (in_flight != 0 || open)
       fail("a timeslot in flight during the idle window");
+    if (core_edges != edges)
+      fail($sformatf("%0d core clock edges in the idle window", core_edges - edges));
 
     report($sformatf("FIGURE slot_cycles %0d", slot_latency_max));
     report($sformatf("FIGURE busy_start_ns %0d", longint'($floor(busy_start))));
@@ -1027,6 +1174,8 @@ module geranium_jd_tb;
     report($sformatf("FIGURE idle_start_ns %0d", longint'($ceil(idle_start))));
     report($sformatf("FIGURE idle_end_ns %0d", longint'($floor(idle_end))));
     apb_check(STATUS_ADDR);
+    if (slot_latency_max > SLOT_CYCLES_MAX)
+      fail($sformatf("a timeslot took %0d cycles from chip 863 to its last soft symbol, limit %0d", slot_latency_max, SLOT_CYCLES_MAX));
   endtask
 
   task automatic test_slots(input string name, input int pace, input int ready, input int percent, input bit poll);
@@ -1494,6 +1643,323 @@ module geranium_jd_tb;
     check_all_registers();
   endtask
 
+  // rx_first at edge target, which the root gate held or passed
+  task automatic wake_slot(input int s, input longint target, input bit held);
+    logic [31:0] value;
+    send_slot_at(s, target);
+    if (edge_passed[ring_index(target)] == held)
+      fail($sformatf("edge %0d of rx_first %s the core clock, unlike the stop measured after the first timeslot",
+                     target, held ? "reached" : "did not reach"));
+    apb_read_value(STATUS_ADDR, value);
+    if (!value[4])
+      fail("STATUS.CLOCK 0 while a timeslot is processed");
+    wait_drain();
+  endtask
+
+  task automatic test_wake();
+    logic [31:0] value;
+    longint      distance;
+    longint      target;
+    longint      edges;
+
+    stage = "wake: first timeslot";
+    load_case("single");
+    apply_cfg(0);
+    @(posedge clk);
+    send_slot(0, PACE_FAST);
+    wait_drain();
+
+    // port view: STATUS polled from the last soft symbol on
+    stage = "wake: rx_first after STATUS.CLOCK reads 0";
+    wait_clock_stopped();
+    distance = stop_distance();
+    report($sformatf("INFO core clock stopped at the %0dth clk edge after the last soft symbol", distance));
+    @(posedge clk);
+    wake_slot(1, cycle + 1, 1);
+
+    // chips ahead of rx_first, and rx_first while rx_ready is low, start nothing
+    stage = "wake: rx_valid alone";
+    wait_clock_stopped();
+    edges = core_edges;
+    @(posedge clk);
+    send_chips(0, 300, 499, 0, PACE_FAST);
+    apb_write(CONTROL_ADDR, 32'h0);
+    @(posedge clk);
+    #(DRIVE_NS);
+    rx_valid = 1'b1;
+    rx_first = 1'b1;
+    wait_cycles(200);
+    #(DRIVE_NS);
+    rx_valid = 1'b0;
+    rx_first = 1'b0;
+    apb_read_value(STATUS_ADDR, value);
+    if (value[4] || core_edges != edges)
+      fail($sformatf("core clock ran for chips without a timeslot (STATUS %h, %0d edges)", value, core_edges - edges));
+    apb_write(CONTROL_ADDR, 32'h1);
+    @(posedge clk);
+    wake_slot(0, cycle + 1, 1);
+
+    // rx_first sampled at the edges around the first held edge
+    for (int offset = -2; offset <= 1; offset++) begin
+      stage  = $sformatf("wake: rx_first %0d edges from the first held edge", offset);
+      target = last_activity + distance + longint'(offset);
+      wake_slot(offset & 1, target, offset >= 0);
+    end
+
+    stage = "wake: stop after the last timeslot";
+    wait_quiet(QUIET_CYCLES + STOP_LAG + 1);
+    apb_read_value(STATUS_ADDR, value);
+    if (value[4])
+      fail($sformatf("STATUS.CLOCK 1 %0d quiet cycles after the last soft symbol", quiet));
+    if (stop_distance() != distance)
+      fail($sformatf("core clock stopped %0d edges after the last soft symbol, earlier %0d", stop_distance(), distance));
+  endtask
+
+  // SCALE written over a wrong value, or read, with rx_first of slot 2
+  // offered delay clk edges into the access. offset is the edge of the
+  // core-side transfer less the wake edge.
+  task automatic scale_at_wake(input bit write, input int delay, input logic [31:0] wrong_scale,
+                               input logic [31:0] right_scale, output int offset);
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    longint      wake_edge;
+    stage = $sformatf("APB idle: %s with rx_first %0d clk edges into the access", operation_name(write), delay);
+    if (write)
+      apb_write(SCALE_ADDR, wrong_scale);
+    wait_quiet(QUIET_CYCLES + STOP_LAG + 2);
+    fork
+      apb_xfer(write, SCALE_ADDR, right_scale, rdata, err, aborted);
+      begin
+        wait (apb_phase != 0);
+        @(posedge clk);
+        repeat (delay)
+          @(posedge clk);
+        wake_edge = cycle + 1;
+        send_slot_at(2, wake_edge);
+      end
+    join
+    if (err || aborted)
+      fail($sformatf("%s of SCALE at the wake ended with apb_pslverr %b, abandoned %b", operation_name(write), err, aborted));
+    if (!write && rdata != right_scale)
+      fail($sformatf("read of SCALE at the wake returned %h, expected %h", rdata, right_scale));
+    if (request_edge < 0)
+      fail("bench error: no core-side request seen during the access");
+    offset = int'(request_edge - wake_edge);
+    wait_drain();
+    apb_check(SCALE_ADDR);
+  endtask
+
+  task automatic test_apb_idle();
+    logic [31:0] value;
+    logic [31:0] wrong_scale;
+    logic [31:0] right_scale;
+    logic [43:0] entry;
+    logic [11:0] addresses [4];
+    longint      edges;
+    int          delay;
+    int          offset;
+    int          landed [2][3];
+    int          last_delay [2];
+    int          last_offset [2];
+
+    stage = "APB idle: first timeslot";
+    load_case("single");
+    if (slot_count < 3)
+      fail("case single needs three slots");
+    apply_cfg(0);
+    @(posedge clk);
+    send_slot(0, PACE_FAST);
+    wait_drain();
+
+    // writes and reads while stopped, which leave the core clock stopped
+    stage = "APB idle: accesses while stopped";
+    wait_clock_stopped();
+    edges        = core_edges;
+    addresses[0] = LOADING_ADDR;
+    addresses[1] = THRESHOLD_ADDR;
+    addresses[2] = OWN_CODE15_ADDR;
+    addresses[3] = INT_CODE7_ADDR;
+    foreach (addresses[i]) begin
+      apb_write(addresses[i], $urandom());
+      apb_check(addresses[i]);
+    end
+    apb_read_value(STATUS_ADDR, value);
+    if (value !== 32'h0000_0100)
+      fail($sformatf("STATUS %h while stopped after one timeslot, expected 00000100", value));
+    if (core_edges != edges)
+      fail($sformatf("%0d core clock edges during APB accesses while stopped", core_edges - edges));
+
+    // per-slot configuration of slot 2 written while stopped
+    stage = "APB idle: configuration written while stopped";
+    wrong_scale = shadow[3];
+    right_scale = wrong_scale;
+    for (int i = 0; i < cfg_size[2]; i++) begin
+      entry = cfg_mem[cfg_start[2] + i];
+      if (entry[43:32] == SCALE_ADDR)
+        right_scale = entry[31:0];
+    end
+    if (right_scale == wrong_scale)
+      fail("bench error: slot 2 of case single needs a SCALE of its own");
+    apb_write(OWN_CODE15_ADDR, 32'h0);
+    apb_write(INT_CODE7_ADDR, 32'h0);
+    apply_cfg(2);
+    apb_read_value(STATUS_ADDR, value);
+    if (value[4] || core_edges != edges)
+      fail($sformatf("core clock ran during the configuration (STATUS %h, %0d edges)", value, core_edges - edges));
+    @(posedge clk);
+    send_slot(2, PACE_FAST);
+    wait_drain();
+
+    // SCALE written or read in the access during which rx_first wakes the core clock
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 3; i++)
+        landed[kind][i] = 0;
+    for (delay = 0; delay < 12; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        scale_at_wake(kind == 0, delay, wrong_scale, right_scale, offset);
+        last_delay[kind]  = delay;
+        last_offset[kind] = offset;
+        if (offset >= -1 && offset <= 1)
+          landed[kind][offset + 1]++;
+      end
+    end
+
+    // The crossing latency moves by a clk cycle with the phase of pclk, so
+    // edges still missing are aimed at from the last offset seen.
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int aim = 0; aim <= 1; aim++) begin
+        for (int attempt = 0; attempt < 8 && landed[kind][aim + 1] == 0; attempt++) begin
+          delay = last_delay[kind] + last_offset[kind] - aim;
+          if (delay < 0)
+            delay = 0;
+          scale_at_wake(kind == 0, delay, wrong_scale, right_scale, offset);
+          last_delay[kind]  = delay;
+          last_offset[kind] = offset;
+          if (offset >= -1 && offset <= 1)
+            landed[kind][offset + 1]++;
+        end
+      end
+    end
+    report($sformatf("INFO writes with the core-side transfer at the wake edge -1, 0, +1: %0d %0d %0d, reads: %0d %0d %0d",
+                     landed[0][0], landed[0][1], landed[0][2], landed[1][0], landed[1][1], landed[1][2]));
+    for (int kind = 0; kind < 2; kind++)
+      if (landed[kind][1] == 0 || landed[kind][2] == 0)
+        fail($sformatf("bench error: no %s had its core-side transfer on the wake edge or the first core_clk edge", operation_name(kind == 0)));
+    check_all_registers();
+  endtask
+
+  task automatic test_idle_reset();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    bit          seen;
+    longint      edges;
+
+    stage = "idle reset: first timeslot";
+    load_case("single");
+    apply_cfg(0);
+    @(posedge clk);
+    send_slot(0, PACE_FAST);
+    wait_drain();
+
+    // core reset while stopped, then the clock stops again and a timeslot runs
+    stage = "idle reset: core reset while stopped";
+    wait_clock_stopped();
+    pulse_resets(1, 0, RESET_NS);
+    after_core_reset();
+    wait_clock_stopped();
+    apply_cfg(0);
+    wait_clock_stopped();
+    @(posedge clk);
+    send_slot(1, PACE_FAST);
+    wait_drain();
+
+    // STATUS read before the core clock first stops after a reset
+    stage = "idle reset: STATUS reset value";
+    seen = 0;
+    for (int delay = 0; delay < 8 && !seen && !failed; delay++) begin
+      wait_clock_stopped();
+      pulse_resets(1, 0, RESET_NS);
+      repeat (delay)
+        @(posedge pclk);
+      apb_xfer(0, STATUS_ADDR, 32'h0, rdata, err, aborted);
+      if (!err && !aborted) begin
+        check_status(rdata);
+        if (request_quiet + 2 <= QUIET_CYCLES) begin
+          seen = 1;
+          report($sformatf("INFO STATUS %h read %0d edges after the core left reset", rdata, request_quiet));
+          if (rdata !== STATUS_RESET)
+            fail($sformatf("STATUS %h read %0d edges after the core left reset, expected the reset value %h",
+                           rdata, request_quiet, STATUS_RESET));
+        end
+      end
+    end
+    if (!seen)
+      fail("bench error: no STATUS read reached the core before the clock stopped after a core reset");
+    check_all_registers();
+
+    // APB reset while stopped leaves the core clock stopped and the core working
+    stage = "idle reset: APB reset while stopped";
+    apply_cfg(0);
+    wait_clock_stopped();
+    edges = core_edges;
+    pulse_resets(0, 1, RESET_NS);
+    apb_read_value(STATUS_ADDR, value);
+    if (value[4])
+      fail("STATUS.CLOCK 1 after an APB reset while stopped");
+    check_all_registers();
+    if (core_edges != edges)
+      fail($sformatf("%0d core clock edges after an APB reset while stopped", core_edges - edges));
+    @(posedge clk);
+    send_slot(0, PACE_FAST);
+    wait_drain();
+  endtask
+
+  // core resets while the substitution chain runs, then a timeslot that must match
+  task automatic test_chain_reset();
+    int     s;
+    int     rows [5];
+    bit     back [5];
+    longint latency;
+
+    stage = "chain reset: reference slot";
+    load_case("backtoback");
+    s = slot_count - 1;
+    for (int i = 0; i <= s; i++)
+      apply_cfg(i);
+    @(posedge clk);
+    send_slot(s, PACE_FAST);
+    wait_drain();
+    latency = slot_latency_last;
+
+    rows = '{1, 2, 3, 1, 3};
+    back = '{0, 0, 0, 1, 1};
+    for (int i = 0; i < 5; i++) begin
+      stage = $sformatf("chain reset: %s chain, row %0d", back[i] ? "back" : "forward", rows[i]);
+      @(posedge clk);
+      send_slot(s, PACE_FAST);
+      do
+        @(posedge clk);
+      while (!failed && !(dut.u_solver_core.u_sequencer.chain_active
+                          && dut.u_solver_core.u_sequencer.chain_back == back[i]
+                          && 32'(dut.u_solver_core.u_sequencer.chain_row) == rows[i]));
+      wait_cycles(longint'(pick(0, 10)));
+      pulse_resets(1, 0, RESET_NS);
+      after_core_reset();
+      wait_cycles(latency + 1000);
+      for (int j = 0; j <= s; j++)
+        apply_cfg(j);
+    end
+
+    stage = "chain reset: timeslot after the resets";
+    @(posedge clk);
+    send_slot(s, PACE_FAST);
+    wait_drain();
+    check_all_registers();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1530,6 +1996,16 @@ module geranium_jd_tb;
     reset_edges_early = 0;
     poll_stop   = 0;
     pulse_stop  = 0;
+    release_edges    = 0;
+    quiet            = 0;
+    quiet_before     = 0;
+    last_activity    = 0;
+    core_edges       = 0;
+    access_quiet_min = 0;
+    access_quiet_max = 0;
+    request_edge     = -1;
+    request_quiet    = 0;
+    last_first_cycle = -1;
     completions = 0;
     restarts    = 0;
     core_resets = 0;
@@ -1585,6 +2061,10 @@ module geranium_jd_tb;
       "neighbor":    test_slots("neighbor", PACE_FAST, READY_RANDOM, 80, 0);
       "midamble":    test_slots("midamble", PACE_FAST, READY_HIGH, 100, 0);
       "saturate":    test_slots("saturate", PACE_RANDOM, READY_RANDOM, 50, 1);
+      "wake":        test_wake();
+      "apb_idle":    test_apb_idle();
+      "idle_reset":  test_idle_reset();
+      "chain_reset": test_chain_reset();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
