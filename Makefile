@@ -234,3 +234,90 @@ views: signoff
 	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$$lib.lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$$sram.lib)" \
 	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Narrow outline
+# ----------------------------------------------------------------------------
+
+# The second revision is built from the full outline's netlist as it stands
+# after scan stitching, with the core narrowed to 48% utilization of the full
+# outline's final cell area. Synthesis is replaced by that netlist, and both
+# scan hooks are switched off, so the chains keep their order and stitching.
+FULL           ?= base
+NARROW         ?= narrow
+FULL_RESULTS    = $(WORK)/results/ihp-sg13g2/geranium_jd/$(FULL)
+FULL_SIGNED     = $(FULL_RESULTS)eco
+NARROW_RESULTS  = $(WORK)/results/ihp-sg13g2/geranium_jd/$(NARROW)
+NARROW_SIGNED   = $(NARROW_RESULTS)eco
+NARROW_WORK     = $(WORK)/narrow
+NARROW_TARGET   = 48
+NARROW_SOURCES  = signoff/power_sources_narrow.toml
+NARROW_SIGNOFF  = build/signoff/geranium_jd_narrow
+
+.PHONY: narrow narrow-place narrow-sources narrow-signoff check-floorplan-narrow pin-order pin-order-bad
+
+# core width from the full outline's final cells, diodes and macros
+$(NARROW_WORK)/core_width.txt: $(FULL_SIGNED)/6_final.odb
+	mkdir -p $(NARROW_WORK)
+	ODB=$< LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
+	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) -v > $@
+
+# The chains are stitched in the global placement hook, so the netlist is
+# taken from that step's database, ahead of any repair buffer.
+$(NARROW_WORK)/stitched.v: $(FULL_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(NARROW_WORK)
+	ODB=$< OUT=$@ $(OPENROAD) scripts/stitched_netlist.tcl
+
+# Settings on the command line reach every stage of the flow, and an empty
+# hook variable skips its hook. FULL is passed on, since the checks below
+# run with VARIANT set to the narrow outline.
+NARROW_FLOW = FULL=$(FULL) VARIANT=$(NARROW) CORE_WIDTH=$$(cat $(NARROW_WORK)/core_width.txt) \
+              SYNTH_NETLIST_FILES=$(abspath $(NARROW_WORK)/stitched.v) \
+              POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=
+
+narrow-place: $(NARROW_WORK)/core_width.txt $(NARROW_WORK)/stitched.v
+	$(MAKE) --no-print-directory place $(NARROW_FLOW)
+
+narrow: $(NARROW_WORK)/core_width.txt $(NARROW_WORK)/stitched.v
+	$(MAKE) --no-print-directory eco $(NARROW_FLOW)
+
+# IR feed points of the narrow grid
+narrow-sources: $(NARROW_RESULTS)/3_place.odb
+	ODB=$< OUT=$(NARROW_SOURCES) $(OPENROAD) scripts/power_sources.tcl
+
+check-floorplan-narrow:
+	UTILIZATION=$(NARROW_TARGET) ODB=$(NARROW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# East pins keep their order and y on the new edge, west and north pins
+# their exact shapes.
+PIN_CASE = tests/cases/pin_order_swapped
+
+pin-order:
+	mkdir -p $(STACHECKS)
+	python3 scripts/pin_order.py $(FULL_SIGNED)/6_final.def $(NARROW_SIGNED)/6_final.def \
+	  --labels full narrow --keep-east-y --csv $(STACHECKS)/pin_order.csv
+
+# The check must fail on the narrow layout with two east pins swapped and a
+# north pin moved to Metal3, and name both faults.
+pin-order-bad:
+	mkdir -p $(STACHECKS)/bad
+	python3 $(PIN_CASE)/swap.py $(NARROW_SIGNED)/6_final.def $(STACHECKS)/bad/pin_order.def
+	if python3 scripts/pin_order.py $(FULL_SIGNED)/6_final.def $(STACHECKS)/bad/pin_order.def \
+	     --labels full bad --keep-east-y > $(STACHECKS)/bad/pin_order.txt; then \
+	  echo "pin_order passed swapped pins"; exit 1; \
+	fi
+	grep FAIL $(STACHECKS)/bad/pin_order.txt
+	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/pin_order.txt || { echo "missing: $$line"; exit 1; }; done < $(PIN_CASE)/expected.txt
+
+# The narrow sign-off, then every own check on the narrow results, each in
+# folders of its own so that the full outline's stay.
+NARROW_CHECKS = FULL=$(FULL) VARIANT=$(NARROW) UTIL_LIMIT=$(NARROW_TARGET) SIGNOFF_OUT=$(NARROW_SIGNOFF) \
+                STACHECKS=build/stachecks_narrow SIM=$(WORK)/sim_narrow
+
+narrow-signoff: narrow narrow-sources
+	status=0; \
+	signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco || status=1; \
+	for check in $(OWN_CHECKS) pin-order pin-order-bad; do \
+	  $(MAKE) --no-print-directory $$check $(NARROW_CHECKS) || { echo "own check $$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status

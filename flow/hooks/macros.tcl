@@ -81,6 +81,22 @@ foreach {index name tier edge x orientation} $strips {
 set halo    [expr {round(4.0 * $dbu)}]
 set capture [expr {round(24.0 * $dbu)}]
 
+# Strips of one tier stand at least two halos apart. On an outline too
+# narrow for the solution vectors at their distance from the east edge they
+# would reach FG1 and FG3, and the floorplan stops.
+foreach {inst orientation} $placed {
+  foreach {other other_orientation} $placed {
+    if {$inst eq $other} continue
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    if {[$a yMax] <= [$b yMin] || [$b yMax] <= [$a yMin]} continue
+    if {[$a xMin] < [$b xMin] && [$a xMax] + 2 * $halo > [$b xMin]} {
+      utl::error FLW 902 "[$inst getName] and [$other getName] stand\
+        [format %.2f [expr {([$b xMin] - [$a xMax]) / double($dbu)}]] um apart, less than two halos"
+    }
+  }
+}
+
 foreach {inst orientation} $placed {
   set box [$inst getBBox]
   set x1  [expr {[$box xMin] - $halo}]
