@@ -48,6 +48,7 @@ Reciprocal sqrt     rsqrt_unit              5-stage table and Newton pipeline   
 Symbol output       symbol_output           own-cell symbols from the solution buffers      400        915
 APB bridge          apb_bridge              four-phase handshake between pclk and clk       300        254
 Register file       register_file           configuration, per-slot copies, status          3,000      2,565
+Wake controller     wake_control            stops the core clock when no slot is in flight  .          .
 Clock and reset     clock_gate, sync_cell,  wrappers                                        100        .
                     reset_sync
 ==================  ======================  ==============================================  =========  ==========
@@ -409,20 +410,20 @@ leave at least 4.5 ns for the path between the pin and its register.
 --------------
 
 clk enters on the north edge. A hand-placed trunk of sg13g2_buf_16 takes it
-from a buffer next to the pin down the access gap to a root in the middle of
-the clock gates' spread, then through a four-level H to 16 taps: three levels
-split the spread east-west and the fourth north-south, so every tap has the
-same path. The trunk buffers are fixed in the gaps between the Metal5 and
-TopMetal1 supply straps, and clock nets that drive no register are routed
-on Metal5 and TopMetal1. The trunk nets carry no double-width rule, since
-global routing did not converge with it on the full outline (run r12).
-Each clock gate hangs on its nearest tap, and the tree builder builds only
-below the taps and below each gate, with leaves of at most 8 sinks, since
-the Liberty fanout limit is 8. The tree is built against Metal5's wire
-resistance, with one tree for each memory's branch. A tap then drives the
-first level of its tree directly where that level holds at most 8
-buffers, every clock net with more than 8 loads is split by location under
-new buffers, and the clock tree is held while timing is repaired.
+from a buffer next to the pin down the access gap to the root in the middle
+of the clock gates' spread. Two clock gates stand at the root. The root gate
+stops the core clock when no timeslot is in flight (Interface
+Specification, section 7), and drives the root buffer of a four-level H to
+16 taps: three levels split the spread east-west and the fourth north-south,
+so every tap has the same path. The awake gate, whose enable is tied high,
+drives a tap of its own for the always-on units (the slot writer, the
+register file, the core side of the APB bridge, the core reset synchronizer
+and the wake controller), so that both halves of the tree start with the
+same cell and track each other over the corners. The trunk buffers and both
+gates are fixed in the gaps between the Metal5 and TopMetal1 supply straps,
+and clock nets that drive no register are routed on Metal5 and TopMetal1.
+The trunk nets carry no double-width rule, since global routing did not
+converge with it on the full outline (run r12).
 
 Integrated clock gates (sg13g2_slgcp_1 behind clock_gate) sit at the head of
 each unit's subtree: one per lane, the reciprocal square root, the
@@ -432,21 +433,58 @@ gated by apb_psel. The free-running registers of each unit (the sequencer
 state, the handshakes and the synchronizers among them) sit behind a gate
 whose enable is tied high, and each SRAM with its read flag has such a gate
 of its own at the macro, so that every register and macro passes exactly one
-gate on its way from the root. After the tree is built, a gate whose sinks
-arrive more than 0.1 ns ahead of the latest gate's mean gets buffers ahead of
-it, which brings the gated, free and macro branches together.
+unit gate below the root gates. The sequencer's SB and SV request registers
+stand at their macros on the west and east sides, so each group has a free
+gate of its own: in run r12 one free branch spanned 2.5 mm and set the
+insertion delay at 3.333 ns.
+
+Each unit gate hangs on its nearest tap, and the tree builder builds only
+below the taps and below each gate, with leaves of at most 8 sinks, since
+the Liberty fanout limit is 8. The tree is built against Metal5's wire
+resistance, with one tree for each memory's branch. A tap then drives the
+first level of its tree directly where that level holds at most 8
+buffers, every clock net with more than 8 loads is split by location under
+new buffers, and the clock tree is held while timing is repaired. After the
+tree is built, a unit gate whose sinks arrive more than 0.1 ns ahead of the
+latest gate's mean gets buffers ahead of it, which brings the gated, free,
+always-on and macro branches together.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every clock
 pin of a clock, registers and macros alike, at every corner. A macro's clock
-reaches it at most 0.25 ns ahead of the registers' mean arrival.
+reaches it at most 0.25 ns ahead of the registers' mean arrival. The
+insertion delay is budgeted by level in the following table, at the slow
+corner from the clock paths of run r12 with the root gate added, and at the
+fast corner at the ratio that r12 measured (0.46).
+
+=============================  ==========  ==========  ====================================
+Level                          Slow (ns)   Fast (ns)   Contents
+=============================  ==========  ==========  ====================================
+Pin to root                    0.45        0.21        port, pin buffer, feed wire
+Root gate                      0.25        0.12        root or awake gate
+Trunk                          1.10        0.51        root buffer and four H levels
+Tap to unit gate               0.35        0.16        tap level, balance buffers
+Unit gate                      0.20        0.09        sg13g2_slgcp_1
+Gate subtree                   0.55        0.25        at most three buffer levels
+Total                          2.90        1.34        limit 3.0 ns
+=============================  ==========  ==========  ====================================
+
+The margin to the limit is 0.1 ns at the slow corner. A branch whose subtree
+needs more than three levels, or a gate whose sinks spread over more than a
+field of the H, breaks the budget and is split.
 
 9.2 Power
 ---------
 
 Standard-cell power with no slot in flight must be at most 15% of the power
-at full load. With no slot in flight only the free-running branch, the
-clock trunk up to the gates and leakage remain, which the plan estimates at
-about 6%.
+at full load. The plan estimated about 6%, from the trunk up to the gates
+and leakage. Run r12, without a root gate, measured 20.0% (17.6 mW against
+87.8 mW), since the trunk, every free-running branch (the sequencer state
+alone took 3.2 mW of flip-flop clock power), the always-enabled gates of the
+14 memories and their subtrees kept toggling. With the root gate closed only
+the always-on units, the feed, the awake tap and its subtree and leakage
+remain. From the r12 idle window these take about 1.5 mW (the register file
+0.7 mW, the slot writer 0.1 mW, the feed and awake subtree about 0.5 mW),
+about 2% of full load. The second revision must hold the same ratio.
 
 The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps
 north-south. The block's supply pins are its TopMetal1 straps, and no shape
@@ -486,6 +524,14 @@ which is 1.855 mm2 (runs record r11). With the macros' 1.820 mm2, 43% gives
 (1.855 + 1.820) / 0.43 = 8.545 mm2, which at 1.5:1 is 3,580.2 x 2,386.8 um.
 On the site grid (0.48 x 3.78 um) the core is 3,580.32 x 2,385.18 um
 (8.540 mm2, 43.0%). The spine grows to 816 um and the east zone by 70 um.
+
+Utilization is measured on the final layout as the area of the standard
+cells, antenna diodes and macros over the core area, without fill, decap
+and tap cells. The requirement gives it in whole percent, and the outline
+is frozen, so the clock tree, repair and hold buffers that later runs add
+move the figure while the core stays. The figure, rounded to a whole
+percent, must not exceed its target (43% for the full outline, 48% for the
+second revision), so the full outline stays below 43.5%.
 
 The columns are listed in the following table, with positions from the
 core's west edge.

@@ -97,6 +97,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
 # against the layout constraints, which leave scan free.
 export FLOW_SDC               = constraints/flow.sdc
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/clock_trunk.tcl
+export CLOCK_ROOT_GATE        = u_root_gate.u_cell
+export CLOCK_AWAKE_GATE       = u_awake_gate.u_cell
+export FANOUT_TREE_NETS       = u_wake_control.quiet*/RESET_B scan_en
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_DISTANCE      ?= 500
@@ -118,3 +121,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/hooks/fill.tcl
 export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Two rounds: the second times the first round's buffers on extracted wires.
+export ECO_ROUNDS ?= 2

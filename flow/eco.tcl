@@ -3,13 +3,13 @@
 # ============================================================================
 
 # Run by 'make eco' in the flow's environment, in a variant of its own that
-# starts from a copy of the routed database (5_route_pre_eco.odb). Timing is
-# repaired in ECO_ROUNDS rounds (1 unless set), each on parasitics extracted
-# from the database of the round; sign-off's SPEF of each corner
+# starts from a copy of the routed database (5_route_pre_eco.odb). Antennas
+# are repaired first, then timing in ECO_ROUNDS rounds (the configuration
+# sets 2), each on parasitics extracted from the database of the round and
+# scaled per corner as sign-off scales them; sign-off's SPEF of each corner
 # (ECO_SPEF_slow, ECO_SPEF_fast), where given, serves the first round
-# instead. The result
-# is written as 5_route of that variant, from which the flow's final report
-# and GDS follow.
+# instead. The result is written as 5_route of that variant, from which the
+# flow's final report and GDS follow.
 
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -42,7 +42,7 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SKIP_PIN_SWAP)       1
 set ::env(SKIP_GATE_CLONING)   1
 set block [ord::get_db_block]
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 
 proc ::instance_states {} {
   set states [dict create]
@@ -91,8 +91,8 @@ proc ::hold_clock_tree {{state 1}} {
 
 # Parasitics of the routed database, extracted with the kit's OpenRCX rules
 # in a process of its own: extraction reorders the wires, after which the
-# detailed router of this session stops on them (DRT-1010). The same file
-# serves both corners.
+# detailed router of this session stops on them (DRT-1010). Each corner
+# reads its own copy, with the capacitance scaled as sign-off scales it.
 proc ::extract_both {round} {
   set odb  $::env(RESULTS_DIR)/eco_round_$round.odb
   set spef $::env(RESULTS_DIR)/eco_round_$round.spef
@@ -101,7 +101,7 @@ proc ::extract_both {round} {
     > $::env(REPORTS_DIR)/eco_extract_$round.log 2>@1
   file delete $odb
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
 }
 
@@ -115,6 +115,25 @@ proc ::report_round {label} {
   catch {set count [exec grep -c {VIOLATED} $::env(REPORTS_DIR)/eco_electrical_$label.rpt]}
   puts "electrical violators: $count"
 }
+
+# Each round of diodes is routed again, since rerouted nets can break the
+# rule once more.
+proc ::antenna_rounds {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set before [instance_states]
+    if {![repair_antennas -ratio_margin 20]} break
+    unroute_changed $before
+    detailed_route {*}$::route_args
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Antennas, then timing
+# ----------------------------------------------------------------------------
+
+# Diodes load their nets. In run r12 they came after timing repair and left
+# 22 of the 66 slew misses on diode pins, so they now come first.
+antenna_rounds
 
 # A later round sees the first round's new buffers on extracted wires, where
 # the first could only estimate them.
@@ -133,22 +152,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
   unroute_changed $before
   global_route -end_incremental
-  detailed_route {*}$route_args
+  detailed_route {*}$::route_args
 }
 hold_clock_tree 0
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Each round of diodes is routed again, since rerouted nets can break the
-# rule once more.
-for {set round 0} {$round < 3} {incr round} {
-  set before [instance_states]
-  if {![repair_antennas -ratio_margin 20]} break
-  unroute_changed $before
-  detailed_route {*}$route_args
-}
+antenna_rounds
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # A net with two or more pins and no wire is an open that the router left.

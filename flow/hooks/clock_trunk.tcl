@@ -2,6 +2,8 @@
 # clock_trunk.tcl : hand-placed clk trunk ahead of the tree builder
 # ============================================================================
 
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -70,15 +72,16 @@ proc ::in_row {x_dbu y_dbu width_dbu} {
 set ::strap_x [strap_centres TopMetal1 x]
 set ::strap_y [strap_centres Metal5 y]
 
-proc ::trunk_buffer {name x y input} {
+# A cell placed and fixed in the strap gap nearest to x y, rows rows off
+# the gap's middle row
+proc ::place_in_gap {inst x y {rows 0}} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set inst   [odb::dbInst_create $block $master $name]
+  set master [$inst getMaster]
   set width  [expr {[$master getWidth] / 1000.0}]
   set height [expr {[$master getHeight] / 1000.0}]
   set core_y [[$block getCoreArea] yMin]
   set y      [expr {[gap_middle $y $::strap_y] - $height / 2.0}]
-  set site_y [expr {round(($y * 1000 - $core_y) / 3780.0) * 3780 + $core_y}]
+  set site_y [expr {(round(($y * 1000 - $core_y) / 3780.0) + $rows) * 3780 + $core_y}]
 
   # the nearest gap whose row holds the cell (keep-outs beside macros have none)
   set row ""
@@ -88,11 +91,18 @@ proc ::trunk_buffer {name x y input} {
     if {$row ne ""} break
   }
   if {$row eq ""} {
-    error "clock trunk: no row for $name near $x $y"
+    error "clock trunk: no row for [$inst getName] near $x $y"
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $site_x $site_y
   $inst setPlacementStatus FIRM
+}
+
+proc ::trunk_buffer {name x y input {rows 0}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set inst   [odb::dbInst_create $block $master $name]
+  place_in_gap $inst $x $y $rows
 
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -106,34 +116,65 @@ proc ::trunk_buffer {name x y input} {
 # Sinks of the root
 # ----------------------------------------------------------------------------
 
-# Every register and macro on clk sits behind a clock gate, so the root
-# drives only gates.
+# Every register and macro on clk sits behind a clock gate. At the root, a
+# gate stops the core clock when no timeslot is in flight, and a gate whose
+# enable is tied high clocks the always-on units (slot writer, register
+# file, the bridge's core side, the reset synchronizer and the wake
+# controller), so that both halves of the tree start with the same cell.
+proc ::gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      utl::warn FLW 910 "clk reaches [$inst getName] without a gate"
+    }
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend sinks $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return $sinks
+}
+
 set root_net [[$block findBTerm clk] getNet]
-set sinks {}
+foreach kind {root awake} variable {CLOCK_ROOT_GATE CLOCK_AWAKE_GATE} {
+  set gate($kind) [$block findInst $::env($variable)]
+  if {$gate($kind) eq "NULL"} {
+    error "clock trunk: no gate $::env($variable)"
+  }
+  if {[[$gate($kind) findITerm CLK] getNet] ne $root_net} {
+    error "clock trunk: [$gate($kind) getName] is not on clk"
+  }
+  set root_gated($kind) [[$gate($kind) findITerm GCLK] getNet]
+  $root_gated($kind) setSigType CLOCK
+}
+set root_gate $gate(root)
+if {[llength [$root_net getITerms]] != 2} {
+  error "clock trunk: clk drives [llength [$root_net getITerms]] pins, not the two root gates"
+}
+
+set sinks       [gate_sinks $root_gated(root)]
+set awake_sinks [gate_sinks $root_gated(awake)]
 set x_min 1e9
 set x_max -1e9
 set y_min 1e9
 set y_max -1e9
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    utl::warn FLW 910 "clk reaches [$inst getName] without a gate"
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend sinks $iterm $x $y
+foreach {iterm x y} $sinks {
   set x_min [expr {min($x_min, $x)}]
   set x_max [expr {max($x_max, $x)}]
   set y_min [expr {min($y_min, $y)}]
   set y_max [expr {max($y_max, $y)}]
 }
-puts "clock trunk: [expr {[llength $sinks] / 3}] gates on clk,\
-  spread [format %.0f [expr {$x_max - $x_min}]] x [format %.0f [expr {$y_max - $y_min}]] um"
+puts "clock trunk: [expr {[llength $sinks] / 3}] gates behind the root gate,\
+  spread [format %.0f [expr {$x_max - $x_min}]] x [format %.0f [expr {$y_max - $y_min}]] um,\
+  [expr {[llength $awake_sinks] / 3}] always-on gates"
 
-foreach {iterm x y} $sinks {
+foreach {iterm x y} [concat $sinks $awake_sinks] {
   $iterm disconnect
+}
+foreach kind {root awake} {
+  [$gate($kind) findITerm CLK] disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -149,8 +190,21 @@ set pin_y   [expr {[$core yMax] / double($dbu) - 10.0}]
 set root_x  [expr {($x_min + $x_max) / 2.0}]
 set root_y  [expr {($y_min + $y_max) / 2.0}]
 
-set net [trunk_buffer clk_trunk_feed $pin_x $pin_y $root_net]
-set net [trunk_buffer clk_trunk_root $root_x $root_y $net]
+set feed [trunk_buffer clk_trunk_feed $pin_x $pin_y $root_net]
+
+# At the root the feed drives both gates, one and two rows below the root
+# buffer. The root gate drives the root buffer of the H-tree, the always-on
+# gate a tap one row above it.
+place_in_gap $gate(root) $root_x $root_y -1
+place_in_gap $gate(awake) $root_x $root_y -2
+foreach kind {root awake} {
+  [$gate($kind) findITerm CLK] connect $feed
+}
+set net   [trunk_buffer clk_trunk_root $root_x $root_y $root_gated(root)]
+set awake [trunk_buffer clk_trunk_awake $root_x $root_y $root_gated(awake) 1]
+foreach {iterm x y} $awake_sinks {
+  $iterm connect $awake
+}
 
 # ----------------------------------------------------------------------------
 # H-tree to sixteen taps
@@ -219,13 +273,13 @@ global_connect
 
 # The tree builder works only below the taps and behind each gate. A gated
 # net that is not listed would get no tree.
-set tree_names {}
+set tree_names [list [$awake getName]]
 foreach {tap x y} $taps {
   lappend tree_names [$tap getName]
 }
 lappend tree_names [[[$block findBTerm pclk] getNet] getName]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in [list $gate(root) $gate(awake)]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
     lappend tree_names [$gated getName]

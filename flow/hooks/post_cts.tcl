@@ -287,8 +287,10 @@ proc ::delay_gate {gate index} {
 set block [ord::get_db_block]
 set pclk_net [[$block findBTerm pclk] getNet]
 set gates {}
+# The two gates at the root drive the trunk, not a branch.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+      && [$inst getName] ni [list $::env(CLOCK_ROOT_GATE) $::env(CLOCK_AWAKE_GATE)]} {
     set gated [[$inst findITerm GCLK] getNet]
     set clock_name [expr {[[$inst findITerm CLK] getNet] eq $pclk_net ? "pclk" : "clk"}]
     if {$gated ne "NULL"} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# perturb.tcl : placed block with a shrunk core and added fill
+# perturb.tcl : block with a shrunk core and added fill
 # ============================================================================
 
 read_db $::env(ODB)
@@ -15,7 +15,13 @@ foreach row [$block getRows] {
 }
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $cut]
 
-# fill and decap, which the figure must leave out
+# fill and decap, which the figure must leave out, counted from none
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set library [lindex [[ord::get_db] getLibs] 0]
 foreach {master copies} {sg13g2_decap_8 2000 sg13g2_fill_2 2000} {
   for {set index 0} {$index < $copies} {incr index} {

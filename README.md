@@ -93,9 +93,16 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit aea81be. From here an RTL change needs a reason
-from a report, a review or a failing test. Coverage runs in CI from the
-freeze.
+The RTL was frozen at commit aea81be. From there an RTL change needs a
+reason from a report, a review or a failing test. Coverage runs in CI from
+the freeze. The changes since the freeze, all in commit 3ab1e1b, and their
+reasons:
+
+| Change | Reason |
+|---|---|
+| Root gate stops the core clock when no timeslot is in flight; wake controller; STATUS.CLOCK; awake gate for the always-on units | r12 idle-power report: 20.0% of busy power against 15%; design review R15 to R24 |
+| Lane scale_mask_3 bits 7 to 9 and bit 7 of the estimator's SB address become constants | r12 rtl report: un-reset flip-flops that always load 1 fail to pair (1,024 lane registers, A_ADDR[7] of four SB macros) |
+| The sequencer's SB and SV request registers get always-enabled gates of their own | r12 clock report: insertion delay 3.333 ns at sv_req[128], on a free branch spanning 2.5 mm |
 
 ## ECO
 
