@@ -69,14 +69,10 @@
       "+test=core_reset +seed=4",
       "+test=apb_reset +seed=5",
       "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2",
       "+test=neighbor",
       "+test=midamble",
       "+test=saturate +seed=6",
-      "+test=wake",
-      "+test=apb_idle",
-      "+test=idle_reset",
-      "+test=chain_reset"
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -123,7 +123,7 @@ listed in the following table.
      - An APB write while the clock is stopped is lost if the register file passes it to a stopped unit as a pulse, a sticky bit or a clocked read.
      - serious
      - None needed: the register file drives the stopped units only with levels (the configuration and its per-slot copies), and every read comes from always-on registers or the held outputs of stopped ones. The Interface Specification, section 7, states this.
-     - bench run apb_idle (configuration written while stopped is used by the next timeslot)
+     - bench run idle (configuration written while stopped is used by the next timeslot)
    * - R16
      - The plan did not show that 15% is met: nothing in it estimated what stays on.
      - minor
@@ -153,7 +153,7 @@ listed in the following table.
      - A source that holds rx_valid high while rx_ready is low, or offers filler ahead of rx_first, kept the clock running forever.
      - serious
      - Only a chip accepted with rx_first starts the clock; an open timeslot, a pending write, BUSY, QUEUED and sym_valid keep it running.
-     - bench run wake (rx_valid held with CONTROL.ENABLE at 0)
+     - bench run idle (rx_valid held with CONTROL.ENABLE at 0)
    * - R22
      - The stop count was stated as 16 cycles, while the gated units get 17 edges after the last active cycle.
      - minor
@@ -163,7 +163,7 @@ listed in the following table.
      - One offset of rx_first after the stop does not cover the closing edge.
      - minor
      - rx_first is offered at each edge around the stop.
-     - bench run wake
+     - bench run idle
    * - R24
      - The wake rule left out what an integrator needs: port latency, the stop latency, APB at any time, clk needed for APB, reset while stopped.
      - minor

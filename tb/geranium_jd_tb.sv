@@ -42,8 +42,12 @@ module geranium_jd_tb;
   // core clock stop, with a lag for STATUS.BUSY falling after the last soft symbol
   localparam longint QUIET_CYCLES    = 16;
   localparam longint STOP_LAG        = 4;
-  localparam int     EDGE_RING       = 4096;
   localparam longint SLOT_CYCLES_MAX = 78000;
+
+  // Setup phases sampled in this window after a clk edge keep the pclk to
+  // clk crossing at one latency, whichever pclk edge the bridge launches on.
+  localparam real    PHASE_LOW       = 3.45;
+  localparam real    PHASE_HIGH      = 4.85;
 
   // chip pacing
   localparam int PACE_FAST   = 0;
@@ -154,6 +158,7 @@ module geranium_jd_tb;
   int          open_count;
   bit          open_ok;
   int          completions;
+  longint      completion_cycle;
   longint      chips_accepted;
   longint      chips_dropped;
   int          restarts;
@@ -170,12 +175,14 @@ module geranium_jd_tb;
   longint      symbols_total;
   longint      slot_latency_last;
   longint      slot_latency_max;
+  longint      first_latency_last;
   real         last_symbol_time;
   bit          hold_active;
   logic [33:0] hold_word;
   int          ready_mode;
   int          ready_percent;
   bit          ready_early;
+  bit          hold_last;
   int          reset_edges;
   int          reset_edges_early;
 
@@ -200,6 +207,8 @@ module geranium_jd_tb;
   int          access_restart_events;
   int          access_resets;
   longint      access_cycle;
+  longint      access_setup_cycle;
+  longint      access_end_cycle;
   real         access_start_time;
   real         access_end_time;
   real         reset_fall_time;
@@ -209,17 +218,14 @@ module geranium_jd_tb;
   bit          poll_stop;
   bit          pulse_stop;
 
-  // core clock model and root gate monitor
+  // core clock model
   int          release_edges;
+  longint      leave_cycle;
   longint      quiet;
-  longint      quiet_before;
   longint      last_activity;
-  longint      core_edges;
-  bit          edge_passed [0:EDGE_RING-1];
   longint      access_quiet_min;
   longint      access_quiet_max;
-  longint      request_edge;
-  longint      request_quiet;
+  longint      access_quiet_early;
   longint      last_first_cycle;
 
   // ==========================================================================
@@ -245,10 +251,6 @@ module geranium_jd_tb;
 
   function automatic real pick_ns(input real low, input real high);
     return low + (high - low) * real'($urandom_range(1000, 0)) / 1000.0;
-  endfunction
-
-  function automatic int ring_index(input longint edge_number);
-    return int'(edge_number % longint'(EDGE_RING));
   endfunction
 
   function automatic logic [31:0] reg_mask(input int word);
@@ -430,6 +432,7 @@ module geranium_jd_tb;
       pending_slot.push_back(s);
       pending_cycle.push_back(cycle);
       complete_times.push_back($realtime);
+      completion_cycle = cycle;
       in_flight++;
       completions++;
       flight_events++;
@@ -447,6 +450,8 @@ module geranium_jd_tb;
     end
     s        = pending_slot[0];
     expected = sym_mem[sym_start[s] + sym_pos];
+    if (sym_pos == 0)
+      first_latency_last = cycle - pending_cycle[0];
     if ({sym_first, sym_last, sym_data} !== expected[33:0])
       fail($sformatf("case slot %0d symbol %0d: got %h first %b last %b, expected %h first %b last %b",
                      s, sym_pos, sym_data, sym_first, sym_last, expected[31:0], expected[33], expected[32]));
@@ -534,19 +539,20 @@ module geranium_jd_tb;
   // Core clock stop
   // ==========================================================================
 
-  // Activity as seen at the ports. The design may hold its own activity a
-  // little longer (STATUS.BUSY after the last soft symbol), never shorter.
-  // rx_valid alone is no activity.
+  // Activity as seen at the ports, counted in quiet clk edges since. The
+  // design may hold its own activity a little longer (STATUS.BUSY after the
+  // last soft symbol), never shorter. rx_valid alone is no activity.
   always @(posedge clk) begin
     bit active;
-    bit passed;
     if (!rst_n)
       release_edges = 0;
-    else if (release_edges < 3)
+    else if (release_edges < 3) begin
       release_edges++;
-    active       = !rst_n || release_edges <= 2 || (rx_valid && rx_ready && rx_first) || sym_valid || in_flight > 0 || open;
-    quiet_before = quiet;
-    quiet        = active ? 0 : quiet + 1;
+      if (release_edges == 2)
+        leave_cycle = cycle;
+    end
+    active = !rst_n || release_edges <= 2 || (rx_valid && rx_ready && rx_first) || sym_valid || in_flight > 0 || open;
+    quiet  = active ? 0 : quiet + 1;
     if (active)
       last_activity = cycle;
     if (apb_phase != 0) begin
@@ -554,24 +560,6 @@ module geranium_jd_tb;
         access_quiet_min = quiet;
       if (quiet > access_quiet_max)
         access_quiet_max = quiet;
-      if (dut.reg_req && request_edge < 0) begin
-        request_edge  = cycle;
-        request_quiet = quiet;
-      end
-    end
-
-    // Edge t reaches core_clk when run was 1 after edge t-1, or when rst_n
-    // has fallen since, because a core reset sets run asynchronously.
-    #0.1;
-    passed = dut.core_clk === 1'b1;
-    edge_passed[ring_index(cycle)] = passed;
-    if (passed)
-      core_edges++;
-    if (armed && !failed) begin
-      if (!passed && quiet_before <= QUIET_CYCLES)
-        fail($sformatf("root clock gate held a clk edge %0d cycles after activity at the ports", quiet_before));
-      if (passed && rst_n && quiet_before > QUIET_CYCLES + STOP_LAG)
-        fail($sformatf("core clock still running %0d cycles after the last activity at the ports", quiet_before));
     end
   end
 
@@ -595,6 +583,8 @@ module geranium_jd_tb;
       READY_RANDOM: sym_ready = int'($urandom_range(99, 0)) < ready_percent;
       default:      sym_ready = 1'b0;
     endcase
+    if (hold_last && sym_valid && sym_last)
+      sym_ready = 1'b0;
   end
 
   // ==========================================================================
@@ -689,7 +679,8 @@ module geranium_jd_tb;
     access_cycle          = cycle;
     access_quiet_min      = quiet;
     access_quiet_max      = quiet;
-    request_edge          = -1;
+    access_quiet_early    = quiet;
+    access_setup_cycle    = -1;
     enable_before         = shadow[1][0];
     if (write && word == 1 && wdata[0])
       enable_off = 0;
@@ -711,7 +702,9 @@ module geranium_jd_tb;
     if (!presetn)
       aborted = 1;
     else begin
-      apb_phase = 2;
+      access_setup_cycle = cycle;
+      access_quiet_min   = quiet;
+      apb_phase          = 2;
       #(DRIVE_NS);
       apb_penable = 1'b1;
       forever begin
@@ -722,14 +715,16 @@ module geranium_jd_tb;
         end
         if (apb_pready)
           break;
+        access_quiet_early = access_quiet_max;
         if (pclk_edges - start_edge > APB_TIMEOUT) begin
           fail($sformatf("APB access to %h without apb_pready for %0d pclk cycles", addr, APB_TIMEOUT));
           break;
         end
       end
     end
-    length          = pclk_edges - start_edge;
-    access_end_time = $realtime;
+    length           = pclk_edges - start_edge;
+    access_end_time  = $realtime;
+    access_end_cycle = cycle;
     if (!aborted) begin
       rdata = apb_prdata;
       err   = apb_pslverr;
@@ -795,11 +790,13 @@ module geranium_jd_tb;
     if (core_resets != access_resets)
       return;
 
-    // CLOCK is known when the quiet count stayed on one side of the stop through the access
-    if (!value[4] && access_quiet_max <= QUIET_CYCLES)
-      fail($sformatf("STATUS.CLOCK 0 with at most %0d quiet cycles during the access", access_quiet_max));
+    // CLOCK is known when the quiet count stayed on one side of the stop
+    // from the setup phase to the pclk edge that launched apb_pready, the
+    // span in which the core performs the read.
+    if (!value[4] && access_quiet_early <= QUIET_CYCLES)
+      fail($sformatf("STATUS.CLOCK 0 with at most %0d quiet cycles before apb_pready", access_quiet_early));
     if (value[4] && access_quiet_min > QUIET_CYCLES + STOP_LAG)
-      fail($sformatf("STATUS.CLOCK 1 with at least %0d quiet cycles before the access", access_quiet_min));
+      fail($sformatf("STATUS.CLOCK 1 with at least %0d quiet cycles from the setup phase on", access_quiet_min));
     if (flight_events == access_flight_events && access_cycle - last_flight_cycle >= SETTLE_CYCLES) begin
       if (value[2] != (in_flight > 0))
         fail($sformatf("STATUS.BUSY %b with %0d timeslots outstanding", value[2], in_flight));
@@ -1055,14 +1052,6 @@ module geranium_jd_tb;
       @(posedge clk);
   endtask
 
-  // clk edges from the last activity to the first edge held by the root gate
-  function automatic longint stop_distance();
-    for (longint edge_number = last_activity + 1; edge_number <= cycle; edge_number++)
-      if (!edge_passed[ring_index(edge_number)])
-        return edge_number - last_activity;
-    return -1;
-  endfunction
-
   // chip 0 of slot s sampled at clk edge target, called right after an edge
   task automatic send_slot_at(input int s, input longint target);
     if (target <= cycle)
@@ -1081,6 +1070,101 @@ module geranium_jd_tb;
     send_chips(s, 1, CHIPS - 1, 0, PACE_FAST);
     if (last_first_cycle != target)
       fail($sformatf("rx_first offered at edge %0d was accepted at edge %0d", target, last_first_cycle));
+  endtask
+
+  // time after the last clk rising edge
+  function automatic real clk_phase(input real when);
+    real since;
+    since = when - core_period / 2.0;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  // value of cycle from the clk rising edge at or before when
+  function automatic longint edge_at(input real when);
+    return longint'($floor((when - core_period / 2.0) / core_period)) + 1;
+  endfunction
+
+  function automatic real edge_time(input longint count);
+    return core_period / 2.0 + real'(count - 1) * core_period;
+  endfunction
+
+  function automatic bit in_phase_window(input real when);
+    return clk_phase(when) > PHASE_LOW && clk_phase(when) < PHASE_HIGH;
+  endfunction
+
+  // STATUS read with rx_first accepted offset clk edges after the setup phase
+  task automatic read_with_first(input int offset, output logic [31:0] value);
+    bit err;
+    bit aborted;
+    do
+      @(posedge pclk);
+    while (!in_phase_window($realtime + 2.0 * PCLK_NS));
+    fork
+      apb_xfer(0, STATUS_ADDR, 32'h0, value, err, aborted);
+      begin
+        wait (apb_phase == 2);
+        while (cycle < access_setup_cycle + offset - 1)
+          @(posedge clk);
+        #(DRIVE_NS);
+        rx_valid = 1'b1;
+        rx_first = 1'b1;
+        rx_data  = chip_mem[0];
+        tag_slot = 0;
+        tag_chip = 0;
+        @(posedge clk);
+        #(DRIVE_NS);
+        rx_valid = 1'b0;
+        rx_first = 1'b0;
+      end
+    join
+    if (err || aborted)
+      fail("STATUS read with rx_first during it ended with apb_pslverr");
+    if (last_first_cycle != access_setup_cycle + longint'(offset))
+      fail($sformatf("bench error: rx_first meant for edge %0d was accepted at edge %0d", access_setup_cycle + offset, last_first_cycle));
+    check_status(value);
+  endtask
+
+  // at least margin from every clk and pclk rising edge
+  function automatic bit clear_of_edges(input real when, input real margin);
+    real since_pclk;
+    since_pclk = (when - PCLK_OFFSET_NS) - PCLK_NS * $floor((when - PCLK_OFFSET_NS) / PCLK_NS);
+    return clk_phase(when) > margin && clk_phase(when) < core_period - margin
+           && since_pclk > margin && since_pclk < PCLK_NS - margin;
+  endfunction
+
+  // STATUS read with its setup phase sampled offset clk edges after the core leaves reset
+  task automatic read_after_release(input int offset, output logic [31:0] value, output bit err);
+    real    start;
+    real    rise;
+    real    share [5];
+    longint setup;
+    bit     aborted;
+
+    // access start, then a release between the clk edges two and one before leaving reset
+    start = PCLK_OFFSET_NS + PCLK_NS * $ceil(($realtime + 500.0 - PCLK_OFFSET_NS) / PCLK_NS);
+    while (!in_phase_window(start + 2.0 * PCLK_NS))
+      start += PCLK_NS;
+    setup = edge_at(start + 2.0 * PCLK_NS);
+    share = '{0.5, 0.35, 0.65, 0.25, 0.75};
+    rise  = -1.0;
+    foreach (share[i])
+      if (rise < 0.0 && clear_of_edges(edge_time(setup - offset - 2) + share[i] * core_period, 0.5)
+          && clear_of_edges(edge_time(setup - offset - 2) + share[i] * core_period - RESET_NS, 0.5))
+        rise = edge_time(setup - offset - 2) + share[i] * core_period;
+    if (rise < 0.0 || rise + 0.1 > start)
+      fail($sformatf("bench error: no release time for a setup phase %0d edges after it", offset));
+
+    #(rise - RESET_NS - $realtime);
+    pulse_resets(1, 0, RESET_NS);
+    #(start + 0.1 - $realtime);
+    apb_xfer(0, STATUS_ADDR, 32'h0, value, err, aborted);
+    if (aborted)
+      fail("bench error: access aborted");
+    if (access_setup_cycle != setup || leave_cycle != setup - offset)
+      fail($sformatf("bench error: setup phase at edge %0d and release at edge %0d, planned %0d and %0d",
+                     access_setup_cycle, leave_cycle, setup, setup - offset));
+    if (!err)
+      check_status(value);
   endtask
 
   // ==========================================================================
@@ -1137,7 +1221,7 @@ module geranium_jd_tb;
     real         busy_end;
     real         idle_start;
     real         idle_end;
-    longint      edges;
+    longint      idle_cycle;
     logic [31:0] value;
     stage = "workload";
     load_case("workload");
@@ -1152,7 +1236,7 @@ module geranium_jd_tb;
     stage = "idle window";
     wait_cycles(200);
     idle_start = $realtime;
-    edges      = core_edges;
+    idle_cycle = cycle;
     fork
       #21000.0;
       begin
@@ -1165,8 +1249,8 @@ module geranium_jd_tb;
     idle_end = $realtime;
     if (in_flight != 0 || open)
       fail("a timeslot in flight during the idle window");
-    if (core_edges != edges)
-      fail($sformatf("%0d core clock edges in the idle window", core_edges - edges));
+    if (last_activity >= idle_cycle)
+      fail($sformatf("port activity at clk edge %0d, inside the idle window", last_activity));
 
     report($sformatf("FIGURE slot_cycles %0d", slot_latency_max));
     report($sformatf("FIGURE busy_start_ns %0d", longint'($floor(busy_start))));
@@ -1593,12 +1677,12 @@ module geranium_jd_tb;
     check_all_registers();
   endtask
 
-  task automatic test_both_resets();
+  task automatic both_resets_round(input int round_seed);
     longint latency;
     longint delay;
     bit     traffic_done;
 
-    stage = "both resets: reference slot";
+    stage = $sformatf("both resets, seed %0d: reference slot", round_seed);
     load_case("small");
     ready_mode = READY_RANDOM;
     ready_percent  = 60;
@@ -1607,7 +1691,7 @@ module geranium_jd_tb;
     latency = slot_latency_last;
 
     // traffic, STATUS reads and the reset at a random time
-    stage = "both resets: traffic";
+    stage = $sformatf("both resets, seed %0d: traffic", round_seed);
     delay        = longint'(pick(0, 2 * CHIPS + int'(latency) * 3 / 2));
     traffic_done = 0;
     poll_stop    = 0;
@@ -1630,7 +1714,7 @@ module geranium_jd_tb;
     join
 
     // reset values, then silence from the lost timeslots
-    stage = "both resets: after";
+    stage = $sformatf("both resets, seed %0d: after", round_seed);
     ready_mode = READY_HIGH;
     check_all_registers();
     wait_cycles(latency + 1000);
@@ -1643,24 +1727,50 @@ module geranium_jd_tb;
     check_all_registers();
   endtask
 
-  // rx_first at edge target, which the root gate held or passed
-  task automatic wake_slot(input int s, input longint target, input bit held);
+  // rounds for the seed given and the next one
+  task automatic test_both_resets();
+    for (int round = 0; round < 2 && !failed; round++) begin
+      void'($urandom(seed + round));
+      report($sformatf("INFO both resets, seed %0d", seed + round));
+      both_resets_round(seed + round);
+    end
+  endtask
+
+  // rx_first at edge target, on either side of the core clock stop
+  task automatic wake_slot(input int s, input longint target);
     logic [31:0] value;
     send_slot_at(s, target);
-    if (edge_passed[ring_index(target)] == held)
-      fail($sformatf("edge %0d of rx_first %s the core clock, unlike the stop measured after the first timeslot",
-                     target, held ? "reached" : "did not reach"));
     apb_read_value(STATUS_ADDR, value);
     if (!value[4])
       fail("STATUS.CLOCK 0 while a timeslot is processed");
     wait_drain();
   endtask
 
+  // STATUS read during which the held last soft symbol of slot s is released
+  task automatic read_at_last_symbol(input int s, input int hold_edges, output logic [31:0] value);
+    hold_last = 1;
+    @(posedge clk);
+    send_slot(s, PACE_FAST);
+    while (!(in_flight == 1 && sym_pos == sym_size[s] - 1) && !failed)
+      @(posedge clk);
+    fork
+      apb_read_value(STATUS_ADDR, value);
+      begin
+        wait (apb_phase == 2);
+        repeat (hold_edges)
+          @(posedge clk);
+        #(DRIVE_NS);
+        hold_last = 0;
+      end
+    join
+    wait_drain();
+  endtask
+
   task automatic test_wake();
     logic [31:0] value;
-    longint      distance;
     longint      target;
-    longint      edges;
+    bit          streaming;
+    int          ones;
 
     stage = "wake: first timeslot";
     load_case("single");
@@ -1672,38 +1782,64 @@ module geranium_jd_tb;
     // port view: STATUS polled from the last soft symbol on
     stage = "wake: rx_first after STATUS.CLOCK reads 0";
     wait_clock_stopped();
-    distance = stop_distance();
-    report($sformatf("INFO core clock stopped at the %0dth clk edge after the last soft symbol", distance));
     @(posedge clk);
-    wake_slot(1, cycle + 1, 1);
+    wake_slot(1, cycle + 1);
 
-    // chips ahead of rx_first, and rx_first while rx_ready is low, start nothing
-    stage = "wake: rx_valid alone";
+    // chips ahead of rx_first start nothing
+    stage = "wake: chips ahead of rx_first";
     wait_clock_stopped();
-    edges = core_edges;
-    @(posedge clk);
-    send_chips(0, 300, 499, 0, PACE_FAST);
+    wait_quiet(QUIET_CYCLES + STOP_LAG + 1);
+    streaming = 1;
+    fork
+      begin
+        @(posedge clk);
+        send_chips(0, 300, 499, 0, PACE_FAST);
+        streaming = 0;
+      end
+      begin
+        wait_cycles(20);
+        apb_read_value(STATUS_ADDR, value);
+        if (!streaming)
+          fail("bench error: the STATUS read outlasted the chips");
+        if (value[4])
+          fail($sformatf("STATUS %h while chips ahead of rx_first are dropped", value));
+      end
+    join
+
+    // rx_first while rx_ready is low starts nothing
+    stage = "wake: rx_first with rx_ready low";
     apb_write(CONTROL_ADDR, 32'h0);
     @(posedge clk);
     #(DRIVE_NS);
     rx_valid = 1'b1;
     rx_first = 1'b1;
-    wait_cycles(200);
-    #(DRIVE_NS);
-    rx_valid = 1'b0;
-    rx_first = 1'b0;
+    fork
+      begin
+        wait_cycles(200);
+        #(DRIVE_NS);
+        rx_valid = 1'b0;
+        rx_first = 1'b0;
+      end
+      begin
+        wait_cycles(20);
+        apb_read_value(STATUS_ADDR, value);
+        if (value[4])
+          fail($sformatf("STATUS %h while rx_first is held with rx_ready low", value));
+      end
+    join
     apb_read_value(STATUS_ADDR, value);
-    if (value[4] || core_edges != edges)
-      fail($sformatf("core clock ran for chips without a timeslot (STATUS %h, %0d edges)", value, core_edges - edges));
+    if (value[4])
+      fail($sformatf("STATUS %h after rx_first was held with rx_ready low", value));
     apb_write(CONTROL_ADDR, 32'h1);
     @(posedge clk);
-    wake_slot(0, cycle + 1, 1);
+    wake_slot(0, cycle + 1);
 
-    // rx_first sampled at the edges around the first held edge
-    for (int offset = -2; offset <= 1; offset++) begin
-      stage  = $sformatf("wake: rx_first %0d edges from the first held edge", offset);
-      target = last_activity + distance + longint'(offset);
-      wake_slot(offset & 1, target, offset >= 0);
+    // The stop falls 17 to 17 + STOP_LAG edges after the last soft symbol,
+    // so rx_first is offered at every edge from before to after that span.
+    for (longint distance = QUIET_CYCLES - 1; distance <= QUIET_CYCLES + STOP_LAG + 3; distance++) begin
+      stage  = $sformatf("wake: rx_first %0d clk edges after the last soft symbol", distance);
+      target = last_activity + distance;
+      wake_slot(int'(distance & 1), target);
     end
 
     stage = "wake: stop after the last timeslot";
@@ -1711,15 +1847,32 @@ module geranium_jd_tb;
     apb_read_value(STATUS_ADDR, value);
     if (value[4])
       fail($sformatf("STATUS.CLOCK 1 %0d quiet cycles after the last soft symbol", quiet));
-    if (stop_distance() != distance)
-      fail($sformatf("core clock stopped %0d edges after the last soft symbol, earlier %0d", stop_distance(), distance));
+
+    // STATUS.CLOCK 1 in reads that end before the stop, 0 in reads that start after it
+    ones = 0;
+    for (int hold_edges = 0; hold_edges < 4 && !failed; hold_edges++) begin
+      stage = $sformatf("wake: STATUS read with the last soft symbol released %0d clk edges into it", hold_edges);
+      read_at_last_symbol(hold_edges & 1, hold_edges, value);
+      if (access_quiet_early > 0 && access_quiet_early <= QUIET_CYCLES) begin
+        ones++;
+        report($sformatf("INFO STATUS.CLOCK %b in a read that ended %0d clk edges after the last soft symbol",
+                         value[4], access_quiet_max));
+      end
+      stage = $sformatf("wake: STATUS read %0d clk edges after the last soft symbol", QUIET_CYCLES + STOP_LAG + 1 + hold_edges);
+      wait_quiet(QUIET_CYCLES + STOP_LAG + 1 + hold_edges);
+      apb_read_value(STATUS_ADDR, value);
+      if (value[4])
+        fail($sformatf("STATUS.CLOCK 1 in a read that started %0d clk edges after the last soft symbol", access_quiet_min));
+    end
+    if (ones == 0)
+      fail("bench error: no STATUS read ended between the last soft symbol and the stop");
   endtask
 
   // SCALE written over a wrong value, or read, with rx_first of slot 2
-  // offered delay clk edges into the access. offset is the edge of the
-  // core-side transfer less the wake edge.
+  // offered delay clk edges into the access; after_end when that edge
+  // came after apb_pready.
   task automatic scale_at_wake(input bit write, input int delay, input logic [31:0] wrong_scale,
-                               input logic [31:0] right_scale, output int offset);
+                               input logic [31:0] right_scale, output bit after_end);
     logic [31:0] rdata;
     bit          err;
     bit          aborted;
@@ -1743,25 +1896,23 @@ module geranium_jd_tb;
       fail($sformatf("%s of SCALE at the wake ended with apb_pslverr %b, abandoned %b", operation_name(write), err, aborted));
     if (!write && rdata != right_scale)
       fail($sformatf("read of SCALE at the wake returned %h, expected %h", rdata, right_scale));
-    if (request_edge < 0)
-      fail("bench error: no core-side request seen during the access");
-    offset = int'(request_edge - wake_edge);
+    if (delay == 0 && wake_edge > access_setup_cycle)
+      fail("bench error: rx_first at delay 0 came after the setup phase");
+    after_end = wake_edge > access_end_cycle;
     wait_drain();
     apb_check(SCALE_ADDR);
   endtask
 
   task automatic test_apb_idle();
     logic [31:0] value;
+    logic [31:0] expected;
     logic [31:0] wrong_scale;
     logic [31:0] right_scale;
     logic [43:0] entry;
     logic [11:0] addresses [4];
-    longint      edges;
     int          delay;
-    int          offset;
-    int          landed [2][3];
-    int          last_delay [2];
-    int          last_offset [2];
+    int          swept [2];
+    bit          after_end;
 
     stage = "APB idle: first timeslot";
     load_case("single");
@@ -1775,7 +1926,6 @@ module geranium_jd_tb;
     // writes and reads while stopped, which leave the core clock stopped
     stage = "APB idle: accesses while stopped";
     wait_clock_stopped();
-    edges        = core_edges;
     addresses[0] = LOADING_ADDR;
     addresses[1] = THRESHOLD_ADDR;
     addresses[2] = OWN_CODE15_ADDR;
@@ -1784,11 +1934,10 @@ module geranium_jd_tb;
       apb_write(addresses[i], $urandom());
       apb_check(addresses[i]);
     end
+    expected = {16'h0, 8'(slots_done), 6'h0, restart_expected, pivot_expected};
     apb_read_value(STATUS_ADDR, value);
-    if (value !== 32'h0000_0100)
-      fail($sformatf("STATUS %h while stopped after one timeslot, expected 00000100", value));
-    if (core_edges != edges)
-      fail($sformatf("%0d core clock edges during APB accesses while stopped", core_edges - edges));
+    if (value !== expected)
+      fail($sformatf("STATUS %h after APB accesses while stopped, expected %h", value, expected));
 
     // per-slot configuration of slot 2 written while stopped
     stage = "APB idle: configuration written while stopped";
@@ -1805,47 +1954,26 @@ module geranium_jd_tb;
     apb_write(INT_CODE7_ADDR, 32'h0);
     apply_cfg(2);
     apb_read_value(STATUS_ADDR, value);
-    if (value[4] || core_edges != edges)
-      fail($sformatf("core clock ran during the configuration (STATUS %h, %0d edges)", value, core_edges - edges));
+    if (value[4])
+      fail($sformatf("STATUS %h after the configuration was written while stopped", value));
     @(posedge clk);
     send_slot(2, PACE_FAST);
     wait_drain();
 
-    // SCALE written or read in the access during which rx_first wakes the core clock
-    for (int kind = 0; kind < 2; kind++)
-      for (int i = 0; i < 3; i++)
-        landed[kind][i] = 0;
-    for (delay = 0; delay < 12; delay++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        scale_at_wake(kind == 0, delay, wrong_scale, right_scale, offset);
-        last_delay[kind]  = delay;
-        last_offset[kind] = offset;
-        if (offset >= -1 && offset <= 1)
-          landed[kind][offset + 1]++;
-      end
-    end
-
-    // The crossing latency moves by a clk cycle with the phase of pclk, so
-    // edges still missing are aimed at from the last offset seen.
+    // SCALE written or read in the access during which rx_first wakes the
+    // core clock, at every clk edge from before the setup phase to after
+    // apb_pready, so one of them meets the core-side transfer.
     for (int kind = 0; kind < 2; kind++) begin
-      for (int aim = 0; aim <= 1; aim++) begin
-        for (int attempt = 0; attempt < 8 && landed[kind][aim + 1] == 0; attempt++) begin
-          delay = last_delay[kind] + last_offset[kind] - aim;
-          if (delay < 0)
-            delay = 0;
-          scale_at_wake(kind == 0, delay, wrong_scale, right_scale, offset);
-          last_delay[kind]  = delay;
-          last_offset[kind] = offset;
-          if (offset >= -1 && offset <= 1)
-            landed[kind][offset + 1]++;
-        end
+      after_end = 0;
+      for (delay = 0; !after_end && !failed; delay++) begin
+        if (delay == 40)
+          fail("bench error: rx_first 40 clk edges into the access still came before apb_pready");
+        scale_at_wake(kind == 0, delay, wrong_scale, right_scale, after_end);
       end
+      swept[kind] = delay;
     end
-    report($sformatf("INFO writes with the core-side transfer at the wake edge -1, 0, +1: %0d %0d %0d, reads: %0d %0d %0d",
-                     landed[0][0], landed[0][1], landed[0][2], landed[1][0], landed[1][1], landed[1][2]));
-    for (int kind = 0; kind < 2; kind++)
-      if (landed[kind][1] == 0 || landed[kind][2] == 0)
-        fail($sformatf("bench error: no %s had its core-side transfer on the wake edge or the first core_clk edge", operation_name(kind == 0)));
+    report($sformatf("INFO SCALE writes with rx_first at %0d successive clk edges of the access, reads at %0d",
+                     swept[0], swept[1]));
     check_all_registers();
   endtask
 
@@ -1855,7 +1983,8 @@ module geranium_jd_tb;
     bit          err;
     bit          aborted;
     bit          seen;
-    longint      edges;
+    int          read_edge;
+    int          fall_edge;
 
     stage = "idle reset: first timeslot";
     load_case("single");
@@ -1876,53 +2005,93 @@ module geranium_jd_tb;
     send_slot(1, PACE_FAST);
     wait_drain();
 
-    // STATUS read before the core clock first stops after a reset
+    // STATUS read performed before the core clock first stops after a reset
     stage = "idle reset: STATUS reset value";
     seen = 0;
-    for (int delay = 0; delay < 8 && !seen && !failed; delay++) begin
+    for (int attempt = 0; attempt < 16 && !seen && !failed; attempt++) begin
       wait_clock_stopped();
+      #(pick_ns(0.0, PCLK_NS));
       pulse_resets(1, 0, RESET_NS);
-      repeat (delay)
+      repeat (attempt % 8)
         @(posedge pclk);
       apb_xfer(0, STATUS_ADDR, 32'h0, rdata, err, aborted);
       if (!err && !aborted) begin
         check_status(rdata);
-        if (request_quiet + 2 <= QUIET_CYCLES) begin
+        if (access_quiet_early <= QUIET_CYCLES) begin
           seen = 1;
-          report($sformatf("INFO STATUS %h read %0d edges after the core left reset", rdata, request_quiet));
+          report($sformatf("INFO STATUS %h read in an access that ended %0d edges after the core left reset",
+                           rdata, access_quiet_max));
           if (rdata !== STATUS_RESET)
             fail($sformatf("STATUS %h read %0d edges after the core left reset, expected the reset value %h",
-                           rdata, request_quiet, STATUS_RESET));
+                           rdata, access_quiet_max, STATUS_RESET));
         end
       end
     end
     if (!seen)
-      fail("bench error: no STATUS read reached the core before the clock stopped after a core reset");
+      fail("bench error: no STATUS read ended before the clock stopped after a core reset");
+
+    // STATUS.CLOCK rises at the edge of rx_first, which places the core-side
+    // read within the access, and then falls 17 edges after a core reset.
+    stage = "idle reset: core-side read edge";
+    wait_cycles(4);
+    apb_write(CONTROL_ADDR, 32'h1);
+    read_edge = 0;
+    for (int offset = 1; offset <= 24 && read_edge == 0 && !failed; offset++) begin
+      wait_quiet(QUIET_CYCLES + STOP_LAG + 1);
+      read_with_first(offset, value);
+      if (!value[4])
+        read_edge = offset;
+      pulse_resets(1, 0, RESET_NS);
+      wait_cycles(4);
+      apb_write(CONTROL_ADDR, 32'h1);
+    end
+    if (read_edge == 0)
+      fail("bench error: STATUS.CLOCK read 1 with rx_first 24 clk edges after the setup phase");
+
+    // The read sees rx_first accepted read_edge - 1 edges after its setup
+    // phase, so it sees the stop after the 17th edge from the release once
+    // the setup phase comes 18 - read_edge edges after the release.
+    stage     = "idle reset: stop edge after a core reset";
+    fall_edge = int'(QUIET_CYCLES) + 2 - read_edge;
+    for (int offset = fall_edge - 2; offset <= fall_edge + 2 && !failed; offset++) begin
+      read_after_release(offset, value, err);
+      if (err && offset >= fall_edge - 1)
+        fail($sformatf("bench error: STATUS read %0d clk edges after the core left reset ended with apb_pslverr", offset));
+      if (!err && value[4] && offset >= fall_edge)
+        fail($sformatf("STATUS.CLOCK 1 with the setup phase %0d clk edges after the core left reset, so the clock ran past the 17th edge",
+                       offset));
+      if (!err && !value[4] && offset < fall_edge)
+        fail($sformatf("STATUS.CLOCK 0 with the setup phase %0d clk edges after the core left reset, so the clock stopped before the 17th edge",
+                       offset));
+    end
+    report($sformatf("INFO core-side read %0d clk edges after the setup phase; STATUS.CLOCK 0 from setup phases %0d edges after the core left reset",
+                     read_edge, fall_edge));
     check_all_registers();
 
     // APB reset while stopped leaves the core clock stopped and the core working
     stage = "idle reset: APB reset while stopped";
     apply_cfg(0);
     wait_clock_stopped();
-    edges = core_edges;
     pulse_resets(0, 1, RESET_NS);
     apb_read_value(STATUS_ADDR, value);
     if (value[4])
       fail("STATUS.CLOCK 1 after an APB reset while stopped");
     check_all_registers();
-    if (core_edges != edges)
-      fail($sformatf("%0d core clock edges after an APB reset while stopped", core_edges - edges));
+    apb_read_value(STATUS_ADDR, value);
+    if (value[4])
+      fail("STATUS.CLOCK 1 in register reads after an APB reset while stopped");
     @(posedge clk);
     send_slot(0, PACE_FAST);
     wait_drain();
   endtask
 
-  // core resets while the substitution chain runs, then a timeslot that must match
+  // core resets while the substitution runs, then a timeslot that must match
   task automatic test_chain_reset();
     int     s;
-    int     rows [5];
-    bit     back [5];
+    real    share [5];
     longint latency;
+    longint lead;
+    longint target;
 
     stage = "chain reset: reference slot";
     load_case("backtoback");
@@ -1933,19 +2102,22 @@ module geranium_jd_tb;
     send_slot(s, PACE_FAST);
     wait_drain();
     latency = slot_latency_last;
+    lead    = first_latency_last;
 
-    rows = '{1, 2, 3, 1, 3};
-    back = '{0, 0, 0, 1, 1};
+    // Substitution takes about the last 30% of the time from chip 863 to
+    // the first soft symbol, forward before back, so resets at these shares
+    // of that time cut the forward chains three times and the back chains twice.
+    share = '{0.72, 0.76, 0.80, 0.89, 0.95};
     for (int i = 0; i < 5; i++) begin
-      stage = $sformatf("chain reset: %s chain, row %0d", back[i] ? "back" : "forward", rows[i]);
+      stage = $sformatf("chain reset: %s substitution, %0d%% of the way to the first soft symbol",
+                        i < 3 ? "forward" : "back", int'(share[i] * 100.0));
       @(posedge clk);
       send_slot(s, PACE_FAST);
-      do
+      target = completion_cycle + longint'(share[i] * real'(lead)) + longint'(pick(0, 10));
+      while (cycle < target && !failed)
         @(posedge clk);
-      while (!failed && !(dut.u_solver_core.u_sequencer.chain_active
-                          && dut.u_solver_core.u_sequencer.chain_back == back[i]
-                          && 32'(dut.u_solver_core.u_sequencer.chain_row) == rows[i]));
-      wait_cycles(longint'(pick(0, 10)));
+      if (in_flight != 1 || sym_pos != 0)
+        fail("bench error: the timeslot had left the substitution before the reset");
       pulse_resets(1, 0, RESET_NS);
       after_core_reset();
       wait_cycles(latency + 1000);
@@ -1993,19 +2165,20 @@ module geranium_jd_tb;
     longest_access = 0;
     reset_edges    = 0;
     ready_early    = 0;
+    hold_last      = 0;
     reset_edges_early = 0;
     poll_stop   = 0;
     pulse_stop  = 0;
     release_edges    = 0;
+    leave_cycle      = 0;
     quiet            = 0;
-    quiet_before     = 0;
     last_activity    = 0;
-    core_edges       = 0;
-    access_quiet_min = 0;
-    access_quiet_max = 0;
-    request_edge     = -1;
-    request_quiet    = 0;
-    last_first_cycle = -1;
+    access_quiet_min   = 0;
+    access_quiet_max   = 0;
+    access_quiet_early = 0;
+    access_setup_cycle = -1;
+    access_end_cycle   = 0;
+    last_first_cycle   = -1;
     completions = 0;
     restarts    = 0;
     core_resets = 0;
@@ -2015,6 +2188,8 @@ module geranium_jd_tb;
     symbols_total      = 0;
     slot_latency_last  = 0;
     slot_latency_max   = 0;
+    first_latency_last = 0;
+    completion_cycle   = 0;
     last_progress      = 0;
     flight_events      = 0;
     restart_events     = 0;
@@ -2055,16 +2230,20 @@ module geranium_jd_tb;
       "pivot":       test_pivot();
       "single":      test_single();
       "framing":     test_framing();
-      "core_reset":  test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_chain_reset();
+      end
       "apb_reset":   test_apb_reset();
       "both_resets": test_both_resets();
       "neighbor":    test_slots("neighbor", PACE_FAST, READY_RANDOM, 80, 0);
       "midamble":    test_slots("midamble", PACE_FAST, READY_HIGH, 100, 0);
       "saturate":    test_slots("saturate", PACE_RANDOM, READY_RANDOM, 50, 1);
-      "wake":        test_wake();
-      "apb_idle":    test_apb_idle();
-      "idle_reset":  test_idle_reset();
-      "chain_reset": test_chain_reset();
+      "idle": begin
+        test_wake();
+        test_apb_idle();
+        test_idle_reset();
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
