@@ -220,7 +220,11 @@ SRAM_fast   = fast_1p32V_m55C
 views: signoff
 	mkdir -p $(VIEWS)
 	cp $(SIGNED)/6_final.gds $(VIEWS)/geranium_jd.gds
-	cp constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc $(VIEWS)/
+	for mode in func shift; do \
+	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=sdc MODE=$$mode \
+	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$(CORNER_typ).lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$(SRAM_typ).lib)" \
+	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
+	done
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(VIEWS)/
 	ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
 	for corner in slow typ fast; do \

@@ -127,6 +127,36 @@ proc ::antenna_rounds {} {
   }
 }
 
+# The tree's branches were balanced on the placement estimate. In run r13
+# the lanes' branches then arrived 0.67 ns after the register file's on the
+# routed block's extraction, over the skew limit of 0.6 ns. Each unit gate
+# whose branch arrives more than 0.1 ns ahead of the latest branch of its
+# clock gets sg13g2_buf_2 ahead of it, one for each 0.1 ns, on the first
+# extraction. The latest branch, and so the insertion delay, stays.
+source [file join $::eco_dir hooks balance.tcl]
+proc ::balance_branches {} {
+  set gates   [branch_gates]
+  set latest  [dict create]
+  set arrival {}
+  foreach {gate clock_name sinks} $gates {
+    set mean [mean_arrival $sinks]
+    if {$mean eq ""} continue
+    lappend arrival $gate $clock_name $mean
+    if {![dict exists $latest $clock_name] || $mean > [dict get $latest $clock_name]} {
+      dict set latest $clock_name $mean
+    }
+  }
+  set added 0
+  foreach {gate clock_name mean} $arrival {
+    set count [expr {int(([dict get $latest $clock_name] - $mean - 0.05) / 0.1)}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_gate $gate eco_$index
+      incr added
+    }
+  }
+  puts "eco balance: latest [format %.3f [dict get $latest clk]] ns on clk, $added buffers ahead of gates"
+}
+
 # ----------------------------------------------------------------------------
 # Antennas, then timing
 # ----------------------------------------------------------------------------
@@ -146,6 +176,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_round "round_${round}_start"
   set before [instance_states]
   global_route -start_incremental
+  if {$round == 1} {
+    hold_clock_tree 0
+    balance_branches
+    hold_clock_tree
+  }
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold

@@ -4,7 +4,8 @@
 
 # One session for each corner, since with several corners loaded the fast
 # view takes the slow clock-to-output. VIEW is "liberty" (with CORNER, LIBS
-# and SPEF) or "layout" (LEF, netlist, SDC and the east pin order).
+# and SPEF), "sdc" (with MODE and LIBS, each mode in a session of its own)
+# or "layout" (LEF, netlist and the east pin order).
 
 foreach name {ODB OUT VIEW} {
   if {![info exists ::env($name)]} {
@@ -39,6 +40,35 @@ if {$::env(VIEW) eq "liberty"} {
   write_timing_model -library_name geranium_jd_$::env(CORNER) \
     $::env(OUT)/geranium_jd_$::env(CORNER).lib
   puts "write_views: geranium_jd_$::env(CORNER).lib"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each mode's constraints as the timer holds them, with every value resolved
+# and no file sourced, so that the chip can read them alone.
+if {$::env(VIEW) eq "sdc"} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  set mode $::env(MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp -digits 4 $::env(OUT)/geranium_jd_$mode.sdc
+  set channel [open $::env(OUT)/geranium_jd_$mode.sdc]
+  set text    [read $channel]
+  close $channel
+  if {[regexp {source |/opt/|::env|FLOW_HOME|PDK_ROOT} $text]} {
+    puts "write_views: FAIL (geranium_jd_$mode.sdc refers to a file or the environment)"
+    exit 1
+  }
+  if {![regexp {create_clock} $text]} {
+    puts "write_views: FAIL (geranium_jd_$mode.sdc holds no clock)"
+    exit 1
+  }
+  puts "write_views: geranium_jd_$mode.sdc"
   exit 0
 }
 
