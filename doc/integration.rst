@@ -24,6 +24,19 @@ blocks. ``rst_n`` and ``presetn`` may be
 asserted asynchronously and for at least 80 ns each. The block releases
 them through its own synchronizers.
 
+The block stops its own core clock when no timeslot is in flight, at a gate
+at the root of its tree (Interface Specification, section 7). Nothing outside
+the block acts on the stop: ``rx_ready`` and the APB latency are unchanged,
+and the first chip of a timeslot is accepted in the cycle it is offered.
+``clk`` itself must keep running while the block may be accessed over APB,
+since the bridge's core side and the register file run on it. When the
+clock restarts, the clock power of the stopped units returns within one
+cycle. On the three instances of a chip this step is at most the
+difference between busy and idle power of each instance (about 80 mW per
+instance in run r12), and the chip's supply must allow for it, since the
+block's IR budget covers static drop only. ``rx_valid`` must be driven to
+a level at all times, reset included.
+
 3 Pins and edges
 ================
 
@@ -70,7 +83,9 @@ geranium_jd_typ.lib    timing model, typical corner
 geranium_jd_fast.lib   timing model, fast corner
 geranium_jd.v          netlist
 *.spef                 parasitics of each corner from sign-off's extraction
-func.sdc               functional constraints with their sourced files
+geranium_jd_func.sdc   functional constraints as the timer holds them,
+                       every value resolved, no file sourced
+geranium_jd_shift.sdc  scan shift constraints, written in the same way
 east_pins.txt          east pins from south to north, for the second revision
 =====================  =====================================================
 

@@ -422,8 +422,16 @@ and the wake controller), so that both halves of the tree start with the
 same cell and track each other over the corners. The trunk buffers and both
 gates are fixed in the gaps between the Metal5 and TopMetal1 supply straps,
 and clock nets that drive no register are routed on Metal5 and TopMetal1.
-The trunk nets carry no double-width rule, since global routing did not
-converge with it on the full outline (run r12).
+The trunk nets carry no double-width rule in run r13. The rule of run r12,
+double width and spacing on every layer, was tried again on r13's tree:
+after 25 minutes 541 gcells were over capacity, 449 of them on trunk nets,
+the worst at a vertical usage of 303 against 20. The trunk's vertical runs
+can only use TopMetal1 (the clock layers are Metal5 and TopMetal1), where
+double width and spacing take 3.28 um each against a track pitch of
+2.28 um. With the rule on Metal5 alone (0.40 um wide, 0.42 um apart) and
+TopMetal1 at its own width of 1.64 um, the same tree routed with no
+overflow and 23.55% usage (23.53% without the rule). The rule on Metal5
+goes into the next run of the flow.
 
 Integrated clock gates (sg13g2_slgcp_1 behind clock_gate) sit at the head of
 each unit's subtree: one per lane, the reciprocal square root, the
@@ -454,23 +462,28 @@ pin of a clock, registers and macros alike, at every corner. A macro's clock
 reaches it at most 0.25 ns ahead of the registers' mean arrival. The
 insertion delay is budgeted by level in the following table, at the slow
 corner from the clock paths of run r12 with the root gate added, and at the
-fast corner at the ratio that r12 measured (0.46).
+fast corner at the ratio that r12 measured (0.46). The last column gives the
+latest path of run r13 after routing (a lane register, slow corner, the
+kit's extraction with capacitance times 1.12).
 
-=============================  ==========  ==========  ====================================
-Level                          Slow (ns)   Fast (ns)   Contents
-=============================  ==========  ==========  ====================================
-Pin to root                    0.45        0.21        port, pin buffer, feed wire
-Root gate                      0.25        0.12        root or awake gate
-Trunk                          1.10        0.51        root buffer and four H levels
-Tap to unit gate               0.35        0.16        tap level, balance buffers
-Unit gate                      0.20        0.09        sg13g2_slgcp_1
-Gate subtree                   0.55        0.25        at most three buffer levels
-Total                          2.90        1.34        limit 3.0 ns
-=============================  ==========  ==========  ====================================
+=============================  ==========  ==========  ==========  ====================================
+Level                          Slow (ns)   Fast (ns)   r13 slow    Contents
+=============================  ==========  ==========  ==========  ====================================
+Pin to root                    0.45        0.21        0.43        port, pin buffer, feed wire
+Root gate                      0.25        0.12        0.26        root or awake gate
+Trunk                          1.10        0.51        0.98        root buffer and four H levels
+Tap to unit gate               0.35        0.16        0.19        tap level, balance buffers
+Unit gate                      0.20        0.09        0.36        sg13g2_slgcp_1
+Gate subtree                   0.55        0.25        0.89        lane: four buffer levels
+Total                          2.90        1.34        3.11        limit 3.0 ns
+=============================  ==========  ==========  ==========  ====================================
 
-The margin to the limit is 0.1 ns at the slow corner. A branch whose subtree
-needs more than three levels, or a gate whose sinks spread over more than a
-field of the H, breaks the budget and is split.
+The lanes break the budget. A lane gate clocks 1,183 registers, which with
+at most 8 loads on each buffer takes four levels below the gate, and its tap
+buffer drives seven gates over 0.46 pF, so the gate sees a slew of 0.19 ns.
+A branch of at most 512 registers needs three levels. Splitting each lane's
+registers over three gates, and limiting a tap to four gates, is the next
+step; it is not made yet.
 
 9.2 Power
 ---------
@@ -560,10 +573,14 @@ for capture registers only.
 
 The second revision keeps the frozen netlist and removes a strip from the
 east edge so that utilization is 48%. With unchanged cell area and height
-the core is (1.855 + 1.820) / 0.48 / 2,385.18 = 3,209.5 um wide, on the site
-grid 3,209.28 um, so it narrows by 371.04 um. The SV column and the east
-zone move west, the FG group closes up to the access gap, and every other
-strip stays. West and north pins keep their exact positions, and east pins
+the core is (1.855 + 1.820) / 0.48 / 2,385.18 = 3,209.9 um wide. The
+width is taken again from the full outline's final area (standard cells,
+diodes and macros, as the utilization is measured) by
+scripts/narrow_outline.py and rounded up to the site grid, so that the
+revision stays at or below 48%: on the area of run r12 (3.691 mm2) it is
+3,224.16 um, a strip of 356.16 um. The SV column and the east zone move
+west with the east edge, and every other strip stays. A floorplan whose
+strips would stand closer than two halos stops. West and north pins keep their exact positions, and east pins
 keep their order on the new edge. Only buffering and sizing may change the
 netlist, proved equivalent. Every target holds.
 

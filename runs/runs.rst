@@ -33,6 +33,8 @@ r10  43bea30      placement + repair  -0.054    -0.2      .          .         .
 r11  1d89d48      ECO on r09          -0.171    -1.1      -0.069     .         52   1.86        92,574
 r12  35d02f4      routed              -0.747    -25.5     -0.080     0         0    .           92,574
 r12  35d02f4      ECO, sign-off       -0.551    -44.1     -0.032     .         0    1.87        92,574
+r13  d2d94ae      routed              -1.963    -257.0    -0.078     0         0    .           92,487
+r13  ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0    1.90        92,487
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 2 Records
@@ -50,3 +52,4 @@ r12  35d02f4      ECO, sign-off       -0.551    -44.1     -0.032     .         0
 * r10_outline_placement.rst
 * r11_eco.rst
 * r12_route.rst
+* r13_route.rst

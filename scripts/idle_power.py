@@ -152,7 +152,9 @@ def pair(pins, driven, connectivity, reference, length, counted, windows):
     ambiguous = 0
     wrong     = []
     for pin, wanted in pins.items():
-        candidates = [candidate for candidate in traced(driver_of.get(pin, "-")) if key(*candidate) == wanted]
+        # An output without a net (a dummy load of the clock tree) carries
+        # what its cell makes of its input.
+        candidates = [candidate for candidate in traced(driver_of.get(pin, pin)) if key(*candidate) == wanted]
         if not candidates:
             ambiguous += 1
             candidates = keyed.get(wanted, [])
