@@ -73,7 +73,7 @@ report::
 
     PASS  lock, design, size, structure, placement, antenna, bench, crossings,
           equiv, grid, parasitics, corners, macros, constrained, exceptions,
-          sdc, gatesim, routing, power
+          sdc, gatesim, routing, power (97.3 mW)
     OPEN  slack       setup/func/slow -0.05124 ns, g_memory[13] A_DOUT[28] to
                       its capture register word[28]; 3 of 25,334 endpoints,
                       0.068 ns in all; every hold item passes
@@ -83,6 +83,10 @@ report::
                       slew 0.416 ns against 0.38
     FAIL  clocks      only on its stale pending row: the clock slew of r12
                       (196.81 ps at typical) is gone
+    FAIL  rtl         only on its stale pending row: every register pairs;
+                      3 of 41,418 compare points (reciprocal root) rest on
+                      20,000 random cycles
+    PASS  ir, lvs, goals (die area 8,669,500 um2 at most: 8.6695e6)
 
 The ECO stage's last slack, -0.051 ns, lies within 1 ps of sign-off's
 -0.05124 ns (r12: -0.099 against -0.551). The worst path is the SV1 read
@@ -100,6 +104,7 @@ On the routed netlist and sign-off's parasitics::
     clk   fast   insertion 1.597  skew 0.262  macro -0.058   PASS
     pclk  slow   insertion 3.584  skew 0.198                 FAIL (insertion)
     utilization  43.57%, rounds to 44%                       FAIL
+    idle/busy    4.62%: 4.120 mW against 89.135 mW           PASS
 
 Shift mode gives the same clock figures as func. The pclk insertion comes
 from the ECO balance: a gate's clock is taken from the net at its clock pin,
@@ -129,6 +134,7 @@ clock slew, typical           150 ps       196.81 ps    passes
 insertion delay, slow         3.0 ns       3.333 ns     3.507 ns
 skew, slow                    0.6 ns       0.449 ns     0.449 ns
 utilization                   43%          43.22%       43.57%
+idle power over busy          15%          20.01%       4.62%
 ============================  ===========  ===========  ===========
 
 The lanes set the insertion delay: a lane gate clocks 1,183 registers,

@@ -8,86 +8,87 @@ block-Toeplitz system by a block Cholesky factor. The own-cell soft symbols
 leave on the east port toward the channel decoder. The block is one flat
 level, `geranium_jd`, with 14 SRAM macros.
 
-![Routed layout, run r12: macros blue, flip-flops orange, logic green, clock cells red](runs/r12_route.png)
+![Routed layout, run r13: macros blue, flip-flops orange, logic green, clock cells red](runs/r13_route.png)
 
 ## Status
 
-Nothing is signed off. The block of record is run r12: the full outline
+Nothing is signed off. The block of record is run r13: the full outline
 (3,580.32 x 2,385.18 um) from synthesis to GDS with the ECO stage, built
-from commit 35d02f4 (RTL of commit aea81be, frozen). Its sign-off run
-covered every check except coverage and mutants, which ran in CI on the
-same RTL, and drc, which had not finished when these figures were written
-(it passed on r09). Figures come from r12 unless a row says otherwise;
-runs/r12_route.rst records it.
+from commit ffa84d7 (RTL of commit 3ab1e1b, bench of commit 9e9754c). Its
+sign-off run covered every check except coverage and mutants, which CI ran
+on the same RTL and bench, and drc, which runs on its own and had
+not finished when these figures were written (it passed on r09). Figures come from r13 unless a row says otherwise;
+runs/r13_route.rst records it.
 
 Closed:
 
-- Specification, interface and review table (doc/), bit-true model with a
+- Specification, interface and review tables (doc/), bit-true model with a
   floating-point reference, and eight generated bench cases.
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
-  (92,574 logic cells against a bar of 186,000), bench (12 runs), coverage (99.1% of
-  lines, 98.5% of branches, in CI since the freeze), mutants (28 of 30 and
-  19 of 20, in CI).
-- On r12 these checks pass: structure, crossings, placement, equiv,
-  gatesim, grid, macros, routing (no open, no router violation), antenna
-  (no net left), parasitics, corners, power, constrained, exceptions and
-  sdc, ir (static drop within 2% per rail at the chip strap crossings) and
-  lvs.
-- Scan: eight chains on clk of 1,468 to 1,469 flops and one on pclk of 88,
-  stitched by location, none ending on a synchronizer's first stage. The
-  scan-shift simulation flushes every chain of the routed netlist.
-- Clock tree: a hand-placed sg13g2_buf_16 trunk fixed between the supply
-  straps (pin buffer, root, H to 16 taps), the tree builder only below the
-  taps and gates, one clock gate on every branch, a balance stage that
-  delays early gates, and corrections after the tree (taps drive their
-  first level, no clock net over 8 loads, a buffer behind each gate that
-  drives a macro). Skew over every register and macro clock pin is
-  0.449 ns (slow) and 0.274 ns (fast), and the earliest macro is 0.244 ns
-  ahead of the registers' mean (check_clocks on sign-off's parasitics).
-- The four-state reset simulation shows no unknown control output after
-  reset on the routed netlist.
-- Global routing with no overflow, antenna repair, fill without decap,
-  detailed routing with no violation, the ECO stage (repair, reroute,
-  antenna rounds) and GDS.
-- The hand-off views were written from r09 by `make views`; they have not
-  been written from r12.
+  (92,487 logic cells against a bar of 186,000), bench (12 runs, observing
+  the ports only), coverage, mutants (28 of 30 and 20 of 20, in CI).
+- Idle power: 4.62% of busy power (4.12 mW in the workload's idle window
+  against 89.1 mW), limit 15%. The core clock stops at a root gate when no
+  timeslot is in flight (Interface Specification, section 7); the changed
+  plan was reviewed before the RTL (design review R15 to R24), and the
+  bench's idle run covers the wake rule.
+- On r13 these checks pass: structure, crossings, placement, equiv,
+  gatesim, grid, macros, routing, antenna, parasitics, corners, power,
+  constrained, exceptions, sdc, ir, lvs, goals, clocks (clock slew at
+  typical now passes) and rtl (every register pairs after the RTL fix; 3 of
+  41,418 compare points, in the reciprocal root, rest on 20,000 random
+  cycles, not a proof). Clocks and rtl failed only on their stale pending
+  rows, since removed.
+- Hold passes at every corner and mode. The ECO stage times each corner on
+  extractions scaled as sign-off scales them, and its last slack
+  (-0.051 ns) lies within 1 ps of sign-off's (-0.05124 ns).
+- Skew over every register and macro clock pin is 0.449 ns (slow) and
+  0.262 ns (fast), and the earliest macro is 0.097 ns ahead of the
+  registers' mean (check_clocks on sign-off's parasitics), after the ECO
+  balanced the gate branches on the routed block.
+- Scan: eight chains on clk of 1,468 to 1,469 flops and one on pclk of 88;
+  the scan-shift simulation flushes every chain of the routed netlist. The
+  four-state reset simulation shows no unknown control output after reset.
+- Global routing with no overflow, detailed routing with no violation, the
+  ECO stage and GDS.
 
 Open (each is a row of signoff/pending):
 
-- Setup: func slow misses by 0.551 ns at 295 endpoints (TNS -44.1 ns),
-  worst from the broadcast's chain_pick to a lane's digit register. The ECO
-  stage read -0.099 ns on the nominal extraction, but sign-off's slow
-  corner takes the capacitance times 1.12, which the stage must use next.
-- Hold: one endpoint at fast misses by 0.032 ns (a memory's read-capture
-  register into a response-builder scan input).
-- Electrical: 66 slew, 21 capacitance and 4 fanout pins at the slow
-  corner, on long nets and on buffers that the ECO stage inserted.
-- Clock slew: one register clock pin at 196.81 ps at the typical corner
-  against 150 ps.
-- rtl: scale_mask_3[7:8] of each lane and bit 7 of the estimator's SB
-  address are flip-flops without reset that always load 1. Synthesis
-  replaces them with a constant, while the check starts them at 0, so
-  1,024 lane registers (result and slot) and address bit 7 of the four SB
-  macros fail. Registering only the live bits is an RTL
-  change with this report as its reason; it is not made yet. The
-  correlator accumulators, whose names synthesis flattens, are proved by
-  behaviour ([[retimed]]).
-- Clock insertion delay is 3.333 ns at the slow corner (limit 3.0 ns), at
-  the sequencer's solution-vector requests.
-- Utilization is 43.22% (limit 43%), after 477 hold buffers of the ECO.
-- Idle power is 20.0% of busy power (limit 15%): 17.6 mW in the idle
-  window against 87.8 mW. The free-running branches, the always-on gates
-  of the 14 macros and the trunk stay active; stopping them is an RTL
-  change that is not made yet.
-- The trunk carries no double-width rule: global routing did not converge
-  with it on the full outline (r12).
-- Two mutants and one control mutant survive without a test: the
-  estimator's write-data constant bit 57, the sequencer's chain_row without
-  reset, and the chain counter compare at 10.
+- Setup: func slow misses by 0.051 ns at 3 endpoints (0.068 ns in all),
+  the SV1 read path to its capture register, after the ECO balance delayed
+  the macro clock by 0.2 ns.
+- Electrical: 8 slew, 20 capacitance and 4 fanout pins at the slow corner
+  (macro A_DOUT pins on long wires, gates driving wire buffers, and
+  repair's own load_slew buffers with 11 loads), and one macro BIST pin's
+  slew at fast.
+- Clock insertion delay: 3.507 ns for clk at the slow corner (limit
+  3.0 ns, r12: 3.333 ns). The lanes set it: each lane gate clocks 1,183
+  registers four buffer levels deep, and the root gate added 0.26 ns. The
+  next attempt splits each lane over three gates (Design Specification,
+  section 9.1). pclk reads 3.584 ns because the ECO balance took the APB
+  gates for clk gates; it must trace each gate to its port.
+- Utilization is 43.57%, 44% in whole percent (target 43%). 11,539 tie
+  cells, one for each flip-flop without reset, take 0.98% of the core;
+  sharing them would give about 42.6%.
+- The trunk still carries no double-width rule. The rule of r12 on every
+  layer failed again on r13's tree (usage 303 against 20 on TopMetal1);
+  on Metal5 alone it routed with no overflow, and it goes into the next
+  run (Design Specification, section 9.1).
+- Two mutants survive that no test at the ports can see: the sequencer's
+  chain_row without reset (loaded before every use) and bit 57 of the
+  estimator's reconstruction store (a zero-extension bit that nothing
+  reads, outside every layout of the Design Specification, section 5.2).
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- The second revision is not started.
+- The hand-off views have not been written from r13; `make views` now
+  writes a standalone SDC for each mode.
+- runs/signoff.csv still holds r09's figures; `signoff run --record`
+  follows the closing run.
+- The second revision is not built. Its scripts are in place and tried on
+  floorplans: the east pin order check (with its swapped-pin case), the
+  narrow core width from the full outline's utilization report, and the
+  narrow flow and check targets.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -122,20 +123,22 @@ in the following table. Each figure names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r12 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | -0.551 ns, 295 endpoints | r12 sign-off |
-| Hold, every corner | WNS >= 0 | -0.032 ns, 1 endpoint (fast) | r12 sign-off |
-| APB clock | 20 ns | no failing pclk path | r12 sign-off |
-| Scan shift | 25 MHz, chains within 10% | 1,468-1,469 and 88, flushed | r12 |
-| Clock insertion delay | at most 3.0 ns | 3.333 ns slow, 1.532 ns fast | r12 |
-| Clock skew | at most 0.6 ns | 0.449 ns slow, 0.274 ns fast | r12 |
-| Macro clock advance | at most 0.25 ns | 0.244 ns | r12 |
-| Idle power | at most 15% of busy | 20.0% (17.6 of 87.8 mW) | r12 |
-| Static IR drop | at most 2% per rail | passes | r12 sign-off |
-| Utilization | 43% | 43.22% | r12 |
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r13 sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | -0.051 ns, 3 endpoints | r13 sign-off |
+| Hold, every corner | WNS >= 0 | passes | r13 sign-off |
+| APB clock | 20 ns | no failing pclk path | r13 sign-off |
+| Electrical, every corner | no pin over its limit | 8 slew, 20 capacitance, 4 fanout (slow) | r13 sign-off |
+| Clock slew, typical | at most 150 ps | passes | r13 sign-off |
+| Scan shift | 25 MHz, chains within 10% | 1,468-1,469 and 88, flushed | r13 |
+| Clock insertion delay | at most 3.0 ns | clk 3.507 ns slow, 1.597 ns fast; pclk 3.584 ns slow | r13 |
+| Clock skew | at most 0.6 ns | 0.449 ns slow, 0.262 ns fast | r13 |
+| Macro clock advance | at most 0.25 ns | 0.097 ns | r13 |
+| Idle power | at most 15% of busy | 4.62% (4.12 of 89.1 mW) | r13 |
+| Static IR drop | at most 2% per rail | passes | r13 sign-off |
+| Utilization | 43% in whole percent | 43.57% | r13 |
 | Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
-| Logic cells | planned 93,000, bar 186,000 | 92,574 | r12 sign-off |
-| Second revision | 48% utilization | not started | . |
+| Logic cells | planned 93,000, bar 186,000 | 92,487 | r13 sign-off |
+| Second revision | 48% utilization | scripts only | . |
 
 ## Documents
 
