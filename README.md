@@ -108,13 +108,17 @@ reasons:
 ## ECO
 
 Repair left after routing runs as `make eco` (flow/eco.tcl) on a copy of
-the routed database in a variant of its own. Each round times the block on
-parasitics extracted with the kit's OpenRCX rules in a process of its own
-(flow/extract.tcl), repairs slew, capacitance, setup and hold by adding,
-moving and resizing cells with the clock tree held, removes the wires of
-every touched net and routes them again. Antenna diodes follow in up to
-three rounds, then fill, and the flow's final report and GDS. The stage
-fails if a net is left without wires. Runs r11 and r12 record it.
+the routed database in a variant of its own. Antenna diodes come first.
+Each of two rounds then times the block on parasitics extracted with the
+kit's OpenRCX rules and sign-off's via resistances in a process of its own
+(flow/extract.tcl), with the capacitance scaled per corner as sign-off
+scales it (1.12 slow, 0.88 fast). The first round balances the clock gate
+branches on that extraction. Each round repairs slew, capacitance, setup
+and hold by adding, moving and resizing cells with the clock tree held,
+removes the wires of every touched net and routes them again. Antenna
+rounds, fill, the flow's final report and GDS follow. The stage fails if a
+net is left without wires. Runs r11 to r13 record it; on r13 its last
+slack lay within 1 ps of sign-off's.
 
 ## Targets
 
@@ -170,6 +174,8 @@ project's sign-off.
 | `make` | all of that and the hand-off views in build/views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make narrow FULL=V` | the second revision from the full outline's variant V (not yet run) |
+| `make pin-order FULL=V` | east pin order of both revisions side by side, and its `-bad` twin |
 
 The own checks are `check-clocks`, `utilization`, `idle-power`,
 `scan-shift` and `reset-sim`, each with a `-bad` target that shows it
