@@ -247,6 +247,8 @@ views: signoff
 # after scan stitching, with the core narrowed to 48% utilization of the full
 # outline's final cell area. Synthesis is replaced by that netlist, and both
 # scan hooks are switched off, so the chains keep their order and stitching.
+# The floorplan gives each tied pin its own tie again, so the ties are shared
+# once more after global placement.
 FULL           ?= base
 NARROW         ?= narrow
 FULL_RESULTS    = $(WORK)/results/ihp-sg13g2/geranium_jd/$(FULL)
@@ -277,7 +279,7 @@ $(NARROW_WORK)/stitched.v: $(FULL_RESULTS)/3_3_place_gp.odb
 # run with VARIANT set to the narrow outline.
 NARROW_FLOW = FULL=$(FULL) VARIANT=$(NARROW) CORE_WIDTH=$$(cat $(NARROW_WORK)/core_width.txt) \
               SYNTH_NETLIST_FILES=$(abspath $(NARROW_WORK)/stitched.v) \
-              POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=
+              POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=flow/hooks/ties.tcl
 
 narrow-place: $(NARROW_WORK)/core_width.txt $(NARROW_WORK)/stitched.v
 	$(MAKE) --no-print-directory place $(NARROW_FLOW)

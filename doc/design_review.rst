@@ -170,10 +170,81 @@ listed in the following table.
      - The Interface Specification, section 7, covers each.
      - .
 
-4 Budgets found consistent
+4 Second revision
+=================
+
+The narrowing plan (Design Specification, sections 9 to 11, with the
+floorplan hooks as they stand after run r13) was reviewed against the
+requirements alone before the first narrow run. The findings are listed in
+the following table. The cover column names the run or check that is to
+show each fix. None of these runs has been made yet, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - The SV strips move west with the east edge and leave a slot 34.26 um wide and 784.5 um deep against FG1 and FG3, where no VSS strap crosses, so a cell or trunk buffer placed there has no VSS supply. The strip also comes out beside the crossbar, while the east zone (1.51 mm2) holds only the symbol output.
+     - serious
+     - Keep the SV strips at their full-outline x and take the strip from the east zone, which becomes 276.66 um wide at a core width of 3,224.16 um. Guard the east zone's width instead of the strips' distance.
+     - narrow floorplan check and check_power_grid with the standard cells placed
+   * - N2
+     - The narrow width is taken again from every full-outline run. One site column is 549.5 um2 of cell area at 48%, so a few hold buffers move the die, the east pins and the straps.
+     - serious
+     - Take the width once from the signed-off full outline and hold it in the narrow configuration and its goal. The width script then only checks that the held width still gives 48%.
+     - narrow floorplan check against the held width
+   * - N3
+     - The utilization check is one-sided: a narrow database left at full width (43%) passes a limit of 48%.
+     - minor
+     - Check the narrow layout's own figure in whole percent against 48 from both sides.
+     - utilization on the narrow routed database
+   * - N4
+     - The shorter die saves about 0.06 to 0.12 ns of trunk and feed, and the lane subtree does not move, so the narrow outline cannot meet 3.0 ns of insertion delay on its own.
+     - serious
+     - Close the insertion delay on the full outline first (gate branches of at most 300 registers, taps driving their gates directly) and build the narrow outline from that netlist.
+     - check_clocks on the narrow routed database, both corners
+   * - N5
+     - The narrow netlist is written from the full outline's global-placement database, while its width comes from the database after the ECO stage, so a change between the two is lost, and the reference of its equivalence proof is not stated.
+     - serious
+     - Take the netlist and the width from one full-outline run. The netlist after scan stitching is the start, and equivalence is proved against the full outline's synthesis netlist.
+     - narrow sign-off equiv
+   * - N6
+     - The trial's VSS feed points (655) do not come to whole straps (43 x 15 + 10), so one strap is cut short, and the feed points were written from a trial floorplan.
+     - minor
+     - Write the feed points from the narrow placed database in the same build, and find the short strap before the IR run.
+     - narrow static IR run
+   * - N7
+     - The pin order check holds the east pins' y only with its keep-east-y option.
+     - minor
+     - The narrow sign-off target runs the check with that option.
+     - pin order check between the two final layouts
+   * - N8
+     - The narrow core (1.35:1) is outside the full outline's aspect ratio, and its outline is not stated as its own goal.
+     - minor
+     - The narrow configuration carries its own die area goal, with the reason that the strip comes off the east edge at unchanged height.
+     - narrow sign-off goals
+   * - N9
+     - Views and sign-off of the second revision, its idle power on its own layout and the build order are not planned.
+     - minor
+     - make signoff builds the full outline first and then the narrow outline, signs off both, and writes the views of each.
+     - release run
+
+5 Budgets found consistent
 ==========================
 
 The trial core and the narrowing to 48%, the pin counts on each edge, the
 memory capacities, the macro read path and the static IR drop were
 recomputed and found consistent. The idle power estimate of the plan (about
 6%) was not: run r12 measured 20.0% (section 3).
+
+For the second revision, the width (3,224.16 um from run r12's area, at
+47.9997%), the spine height, the west, north and east pin spans, the
+clock feed (shorter, never longer, since the root stays east of the clk
+pin), the drop on the Metal1 rails fed from one end (about 0.25 mV against
+21.6 mV) and the supply of the SV strips were recomputed and found
+consistent.

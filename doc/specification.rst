@@ -422,16 +422,14 @@ and the wake controller), so that both halves of the tree start with the
 same cell and track each other over the corners. The trunk buffers and both
 gates are fixed in the gaps between the Metal5 and TopMetal1 supply straps,
 and clock nets that drive no register are routed on Metal5 and TopMetal1.
-The trunk nets carry no double-width rule in run r13. The rule of run r12,
-double width and spacing on every layer, was tried again on r13's tree:
-after 25 minutes 541 gcells were over capacity, 449 of them on trunk nets,
-the worst at a vertical usage of 303 against 20. The trunk's vertical runs
-can only use TopMetal1 (the clock layers are Metal5 and TopMetal1), where
+The trunk nets carry double width and spacing on Metal5 (0.40 um wide,
+0.42 um apart), and TopMetal1 keeps its own width of 1.64 um. The rule on
+every layer was tried on run r13's tree: after 25 minutes 541 gcells were
+over capacity, 449 of them on trunk nets, the worst at a vertical usage of
+303 against 20. The trunk's vertical runs can only use TopMetal1, where
 double width and spacing take 3.28 um each against a track pitch of
-2.28 um. With the rule on Metal5 alone (0.40 um wide, 0.42 um apart) and
-TopMetal1 at its own width of 1.64 um, the same tree routed with no
-overflow and 23.55% usage (23.53% without the rule). The rule on Metal5
-goes into the next run of the flow.
+2.28 um. With the rule on Metal5 alone the same tree routed with no
+overflow and 23.55% usage (23.53% without the rule).
 
 Integrated clock gates (sg13g2_slgcp_1 behind clock_gate) sit at the head of
 each unit's subtree: one per lane, the reciprocal square root, the
@@ -441,21 +439,37 @@ gated by apb_psel. The free-running registers of each unit (the sequencer
 state, the handshakes and the synchronizers among them) sit behind a gate
 whose enable is tied high, and each SRAM with its read flag has such a gate
 of its own at the macro, so that every register and macro passes exactly one
-unit gate below the root gates. The sequencer's SB and SV request registers
+unit gate below the root gates. No gate clocks more than 300 registers. A
+branch of N registers takes about log8(N / 8) + 1 buffer levels below its
+gate, at about 0.2 ns a level at the slow corner, and in run r13 the
+estimator's gate (2,741 registers) had five levels and each lane's (1,183)
+four. The estimator, each lane, the response builder and the sequencer's
+free branch therefore have several gates in parallel on one enable. The sequencer's SB and SV request registers
 stand at their macros on the west and east sides, so each group has a free
 gate of its own: in run r12 one free branch spanned 2.5 mm and set the
 insertion delay at 3.333 ns.
 
-Each unit gate hangs on its nearest tap, and the tree builder builds only
-below the taps and below each gate, with leaves of at most 8 sinks, since
+Each unit gate hangs on its nearest tap that has room, at most six gates a
+tap, and the tap drives its gates directly. In run r13 the tree builder put a
+level of its own between tap and gates (0.16 ns), and a tap with seven gates
+gave the lane gates a slew of 0.19 ns and 0.3 ns of gate delay. The tree
+builder builds only below the awake tap and below each gate, with leaves of at most 8 sinks, since
 the Liberty fanout limit is 8. The tree is built against Metal5's wire
 resistance, with one tree for each memory's branch. A tap then drives the
 first level of its tree directly where that level holds at most 8
 buffers, every clock net with more than 8 loads is split by location under
-new buffers, and the clock tree is held while timing is repaired. After the
-tree is built, a unit gate whose sinks arrive more than 0.1 ns ahead of the
-latest gate's mean gets buffers ahead of it, which brings the gated, free,
-always-on and macro branches together.
+new buffers, and the clock tree is held while timing is repaired. The tree
+builder's wire repair is taken off the trunk, where in run r13 it split the
+feed with a buffer (0.24 ns). After the tree is built, a unit gate whose
+sinks arrive more than 0.1 ns ahead of the latest gate's mean, on the
+placement estimate, gets buffers ahead of it, which brings the gated, free,
+always-on and macro branches together. After routing, the ECO stage delays
+only a branch more than 0.2 ns ahead of the latest of its clock, by one
+sg13g2_buf_2 for each 0.18 ns beyond that, so that the branches stay within
+the skew limit while the mean stays below the latest branch. In run r13 the
+stage aligned every branch to the latest at 0.1 ns a buffer: two buffers
+took 0.42 ns, an early branch became the latest (3.507 ns), and a memory
+clock came 0.2 ns later than its read path allowed.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every clock
 pin of a clock, registers and macros alike, at every corner. A macro's clock
@@ -544,7 +558,11 @@ and tap cells. The requirement gives it in whole percent, and the outline
 is frozen, so the clock tree, repair and hold buffers that later runs add
 move the figure while the core stays. The figure, rounded to a whole
 percent, must not exceed its target (43% for the full outline, 48% for the
-second revision), so the full outline stays below 43.5%.
+second revision), so the full outline stays below 43.5%. Tie cells are
+shared after global placement, at most 8 pins to a tie within 30 um, and
+macro pins keep a tie of their own. In run r13, with a tie for every pin,
+11,539 ties took 0.98% of the core, since every flip-flop of the kit has a
+reset pin and each one without a reset ties it high.
 
 The columns are listed in the following table, with positions from the
 core's west edge.

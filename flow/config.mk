@@ -117,6 +117,7 @@ export CAP_MARGIN             = 15
 # Repair is done after the tree, so global routing goes straight on to the
 # antenna repair. Fill is placed ahead of detailed routing.
 export SKIP_INCREMENTAL_REPAIR      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/hooks/trunk_rule.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/hooks/fill.tcl
 export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -126,5 +127,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO
 # ----------------------------------------------------------------------------
 
-# Two rounds: the second times the first round's buffers on extracted wires.
-export ECO_ROUNDS ?= 2
+# Three rounds: the second times the first round's buffers on extracted
+# wires, and the third repairs what the second's hold buffers break. Run r13
+# ended its second round with 39 electrical misses, most on nets that round
+# had changed.
+export ECO_ROUNDS ?= 3

@@ -5,7 +5,7 @@
 # Run by 'make eco' in the flow's environment, in a variant of its own that
 # starts from a copy of the routed database (5_route_pre_eco.odb). Antennas
 # are repaired first, then timing in ECO_ROUNDS rounds (the configuration
-# sets 2), each on parasitics extracted from the database of the round and
+# sets 3), each on parasitics extracted from the database of the round and
 # scaled per corner as sign-off scales them; sign-off's SPEF of each corner
 # (ECO_SPEF_slow, ECO_SPEF_fast), where given, serves the first round
 # instead. The result is written as 5_route of that variant, from which the
@@ -129,10 +129,14 @@ proc ::antenna_rounds {} {
 
 # The tree's branches were balanced on the placement estimate. In run r13
 # the lanes' branches then arrived 0.67 ns after the register file's on the
-# routed block's extraction, over the skew limit of 0.6 ns. Each unit gate
-# whose branch arrives more than 0.1 ns ahead of the latest branch of its
-# clock gets sg13g2_buf_2 ahead of it, one for each 0.1 ns, on the first
-# extraction. The latest branch, and so the insertion delay, stays.
+# routed block's extraction, over the skew limit of 0.6 ns. On the first
+# extraction, each unit gate whose branch arrives more than 0.2 ns ahead of
+# the latest branch of its clock gets sg13g2_buf_2 ahead of it, one for each
+# 0.18 ns beyond that, which leaves the branches within about 0.2 ns of each
+# other and keeps the latest branch, and so the insertion delay. Run r13
+# counted a buffer as 0.1 ns and aligned every branch to the latest: two
+# buffers took 0.42 ns, so an early branch became the latest (3.507 ns), and
+# a memory clock moved 0.2 ns later than its read path allowed.
 source [file join $::eco_dir hooks balance.tcl]
 proc ::balance_branches {} {
   set gates   [branch_gates]
@@ -148,7 +152,7 @@ proc ::balance_branches {} {
   }
   set added 0
   foreach {gate clock_name mean} $arrival {
-    set count [expr {int(([dict get $latest $clock_name] - $mean - 0.05) / 0.1)}]
+    set count [expr {int(([dict get $latest $clock_name] - $mean - 0.2) / 0.18)}]
     for {set index 0} {$index < $count} {incr index} {
       delay_gate $gate eco_$index
       incr added

@@ -63,17 +63,22 @@ module cmac_lane (
   localparam logic [31:0] NEGATIVE_UNIT = 32'h0000_8000;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gates
   // ==========================================================================
 
-  logic gclk;
+  // The registers are spread over four gates of the same enable. The tree
+  // builder puts at most 8 loads on a buffer (the Liberty fanout limit), so
+  // a gate of at most about 300 registers stays three buffer levels deep.
+  logic [3:0] gclk;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
+  for (genvar index = 0; index < 4; index++) begin : g_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gclk        (gclk[index])
+    );
+  end
 
   // ==========================================================================
   // Quasi-static settings
@@ -86,7 +91,7 @@ module cmac_lane (
   logic [39:0] round_local;
 
   // rnd(a, s) adds 2^(s-1) through the first operation of a sum
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     shift_local   <= shift;
     loading_local <= loading;
     for (int i = 0; i < 40; i++) begin
@@ -155,7 +160,7 @@ module cmac_lane (
 
   // conj(a) b gives re = P0 + P1 and im = P2 - P3
   // a conj(b) gives re = P0 + P1 and im = P3 - P2
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[1]) begin
     for (int part = 0; part < 2; part++) begin
       for (int d = 0; d < 8; d++) begin
         digit[part][d] <= booth_digit(weight_window[part][2*d +: 3]);
@@ -246,7 +251,7 @@ module cmac_lane (
   logic       diag_6;
   logic [1:0] emit_slot_6;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[2] or negedge rst_n) begin
     if (!rst_n) begin
       valid_1        <= 1'b0;
       scale_1        <= 1'b0;
@@ -282,7 +287,7 @@ module cmac_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[2]) begin
     acc_1          <= op_acc;
     mode_1         <= op_mode;
     diag_1         <= diag;
@@ -373,7 +378,7 @@ module cmac_lane (
   // products 0 and 3 take the real part of b, 1 and 2 the imaginary part
   assign part_of = 4'b0110;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     for (int n = 0; n < 4; n++) begin
       low_2[n]  <= booth_half(factor_x[n], digit[part_of[n]][3:0], negate[n]);
       high_2[n] <= booth_half(factor_x[n], digit[part_of[n]][7:4], negate[n]);
@@ -391,7 +396,7 @@ module cmac_lane (
   assign scale_round = scale_2 ? (32'sd8192 >>> exponent_2) : 32'sd0;
 
   // the low half enters with its sign bit inverted, as in the rows
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     for (int n = 0; n < 4; n++) begin
       product_3[n] <= (32'(high_2[n]) <<< 8) + 32'({~low_2[n][23], low_2[n][22:0]})
                     + (32'hFF80_0000 | scale_round);
@@ -422,7 +427,7 @@ module cmac_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (scale_3) begin
       result <= scaled;
     end
@@ -460,7 +465,7 @@ module cmac_lane (
   assign low_sum_re  = 22'(base_low_re) + 22'(product_3[0][19:0]) + 22'(product_3[1][19:0]);
   assign low_sum_im  = 22'(base_low_im) + 22'(product_3[2][19:0]) + 22'(product_3[3][19:0]);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[1]) begin
     if (write_first_3) begin
       low_re[0] <= low_sum_re[19:0];
       low_im[0] <= low_sum_im[19:0];
@@ -485,7 +490,7 @@ module cmac_lane (
   assign high_sum_re  = base_high_re + 20'(upper_re_4) + 20'(carry_re_4);
   assign high_sum_im  = base_high_im + 20'(upper_im_4) + 20'(carry_im_4);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     if (write_first_4) begin
       high_re[0] <= high_sum_re;
       high_im[0] <= high_sum_im;
@@ -530,7 +535,7 @@ module cmac_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (emit_4) begin
       low_keep_re <= acc_4 ? low_re[1] : low_re[0];
       low_keep_im <= acc_4 ? low_im[1] : low_im[0];
@@ -542,7 +547,7 @@ module cmac_lane (
   assign narrow_re = saturate_18(sum_re, shift_local, overflow_mask);
   assign narrow_im = saturate_18(sum_im, shift_local, overflow_mask);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     if (emit_5) begin
       narrow_re_6 <= narrow_re;
       narrow_im_6 <= narrow_im;
@@ -571,7 +576,7 @@ module cmac_lane (
   assign loaded_re = 19'(narrow_re_6) + (diag_6 ? signed'({3'd0, loading_local}) : 19'sd0);
   assign rounded   = {saturate_16(19'(narrow_im_6)), saturate_16(loaded_re)};
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[2]) begin
     if (emit_6) begin
       emitted <= rounded;
     end

@@ -60,21 +60,27 @@ module midamble_estimator
   localparam logic [5:0] READ_REMOVE = 6'd36;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gates
   // ==========================================================================
 
-  logic   gclk;
-  state_t state;
-  logic   active;
+  // The registers are spread over four gates of the same enable, and the
+  // correlator has gates of its own. The tree builder puts at most 8 loads
+  // on a buffer (the Liberty fanout limit), so a gate of at most about 300
+  // registers stays three buffer levels deep.
+  logic [3:0] gclk;
+  state_t     state;
+  logic       active;
 
   assign active = start | (state != S_IDLE) | done;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (active),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
+  for (genvar index = 0; index < 4; index++) begin : g_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (active),
+      .test_enable (scan_en),
+      .gclk        (gclk[index])
+    );
+  end
 
   // ==========================================================================
   // Job sequence
@@ -190,7 +196,7 @@ module midamble_estimator
   // the low half of sb_word and chip b into sb_chip. Midamble removal
   // takes the whole word of its branch, and the tap of its tail read into
   // fg_data[0].
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     sb_word[47:24] <= sb_rdata[branch][47:24];
     if (job == REMOVE) begin
       sb_word[23:0] <= sb_rdata[branch][23:0];
@@ -304,7 +310,7 @@ module midamble_estimator
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[3] or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid  <= 1'b0;
       pair_valid <= 1'b0;
@@ -316,7 +322,7 @@ module midamble_estimator
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[1]) begin
     tap_index    <= read_step[3:0];
     tap_lag      <= {window, read_step[3:0]};
     tap_a_re     <= round_tap(head_a_re);
@@ -411,7 +417,7 @@ module midamble_estimator
   assign high_cell  = (job_cell == 2'd2) ? 2'd0 : 2'd2;
 
   // static within a job, registered to keep them off the residual path
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     present_low_a  <= (job == PASS2) && (count[low_cell][0] != 5'd0);
     present_high_a <= (job == PASS2) && (count[high_cell][0] != 5'd0);
     present_low_b  <= (job == PASS2) && (count[low_cell][1] != 5'd0);
@@ -449,11 +455,11 @@ module midamble_estimator
   // The cell of the midamble is registered a cycle ahead, from token 5 for
   // a removal. It is one cycle late after a change of job, while no request
   // is in flight.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     source_cell <= (job == REMOVE) ? token[5].tap_cell : job_cell;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     case (job)
       RECON:   feed_first <= {quarter, 5'd0} - entry[38:32] - 7'd15;
       REMOVE:  feed_first <= 7'd97 - token[6].lag;
@@ -500,7 +506,7 @@ module midamble_estimator
   endfunction
 
   // The tap of a reconstruction waits in residual_a for one cycle.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (job == RECON) begin
       residual_a_re <= 21'(entry[15:0]);
       residual_a_im <= 21'(entry[31:16]);
@@ -537,7 +543,9 @@ module midamble_estimator
   end
 
   sign_correlator u_correlator (
-    .clk           (gclk),
+    .clk           (clk),
+    .enable        (active),
+    .scan_en       (scan_en),
     .feed_valid    (feed_valid),
     .feed_midamble (feed_midamble),
     .feed_first    (feed_first),
@@ -567,7 +575,7 @@ module midamble_estimator
   assign hit_a = pair_valid && (job == PASS1) && (size_a >= cfg.threshold) && (count[job_cell][0] < 5'd16);
   assign hit_b = pair_valid && (job == PASS1) && (size_b >= cfg.threshold) && (count[job_cell][1] < 5'd16);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[2] or negedge rst_n) begin
     if (!rst_n) begin
       state      <= S_IDLE;
       done       <= 1'b0;
@@ -719,7 +727,7 @@ module midamble_estimator
   // Request tokens
   // ==========================================================================
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[1] or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 8; stage++) begin
         token[stage] <= '0;
@@ -793,7 +801,7 @@ module midamble_estimator
     own_write[3] = hit_b;
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[1] or negedge rst_n) begin
     if (!rst_n) begin
       sb_en <= '0;
       sb_we <= '0;
@@ -829,7 +837,7 @@ module midamble_estimator
   // Every word the estimator touches lies in 176..255, so only the low
   // seven bits are registered and the upper two are wired as 01. A
   // register for them would only ever load constants.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (sb_load) begin
       assert (sb_address >= 9'd128 && sb_address <= 9'd255);
       for (int side = 0; side < 2; side++) begin
@@ -839,7 +847,7 @@ module midamble_estimator
   end
 
   // corrected chips
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[0]) begin
     if (remove_fix) begin
       sb_wdata <= chips_fixed;
       sb_high  <= fix_word[2:0] != 3'd7;
@@ -847,7 +855,7 @@ module midamble_estimator
   end
 
   // factor and Gram bank addresses
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[2]) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (issue_pass_read) begin
         fg_addr[bank] <= {1'b1, bank[0] ? (job_cell == 2'd2) : (job_cell == 2'd1), issue_index};

@@ -29,18 +29,23 @@ module response_builder
   localparam logic [5:0] NO_PAIR     = 6'h3F;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gates
   // ==========================================================================
 
-  logic gclk;
-  logic running;
+  // The registers are spread over four gates of the same enable. The tree
+  // builder puts at most 8 loads on a buffer (the Liberty fanout limit), so
+  // a gate of at most about 300 registers stays three buffer levels deep.
+  logic [3:0] gclk;
+  logic       running;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (start | running | done),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
+  for (genvar index = 0; index < 4; index++) begin : g_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (start | running | done),
+      .test_enable (scan_en),
+      .gclk        (gclk[index])
+    );
+  end
 
   // ==========================================================================
   // Code table
@@ -81,7 +86,7 @@ module response_builder
   assign pairs = {cfg.k_own + 5'(cfg.k_int), 1'b0};
   assign last  = (pair == pairs) && (step == OUTPUT_STEP);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[3] or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
       done     <= 1'b0;
@@ -162,7 +167,7 @@ module response_builder
   assign load     = step == 5'd0;
   assign chips_in = load ? chips_next : chips;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (step == 5'd29) begin
       code_next <= fetch_code;
     end
@@ -204,7 +209,7 @@ module response_builder
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[2]) begin
     taps_read <= fg_rdata[read_branch];
     odd_tap   <= taps_read[63:32];
   end
@@ -217,14 +222,25 @@ module response_builder
   // outside a run take zeros too, so the window is empty between runs. The
   // reset empties it for the first run, because the first pair meets only
   // four zeros before it is summed.
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      chips <= '0;
-      taps  <= '0;
+      chips     <= '0;
+      taps[7:0] <= '0;
     end else begin
       chips   <= chips_in;
       taps[0] <= tap_in ^ {32{chips_in[0]}};
-      for (int q = 1; q < 16; q++) begin
+      for (int q = 1; q < 8; q++) begin
+        taps[q] <= taps[q - 1] ^ {32{chips[q - 1] ^ chips_in[q]}};
+      end
+    end
+  end
+
+  // taps 8 to 15
+  always_ff @(posedge gclk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      taps[15:8] <= '0;
+    end else begin
+      for (int q = 8; q < 16; q++) begin
         taps[q] <= taps[q - 1] ^ {32{chips[q - 1] ^ chips_in[q]}};
       end
     end
@@ -243,7 +259,7 @@ module response_builder
   logic [2:0]              carry_re;
   logic [2:0]              carry_im;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[2]) begin
     for (int group = 0; group < 4; group++) begin
       logic signed [17:0] sum_re;
       logic signed [17:0] sum_im;
@@ -272,7 +288,7 @@ module response_builder
     return {low[LOW+2:LOW], high, low[LOW-1:0]};
   endfunction
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     {carry_re, total_re} <= split_sum(partial_re, offset);
     {carry_im, total_im} <= split_sum(partial_im, offset);
   end
@@ -301,7 +317,7 @@ module response_builder
   logic signed [15:0] sample_prev_re;
   logic signed [15:0] sample_prev_im;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     sample_re      <= scale_sample(total_re, carry_re, cfg.resp_shift);
     sample_im      <= scale_sample(total_im, carry_im, cfg.resp_shift);
     sample_prev_re <= sample_re;
@@ -331,7 +347,7 @@ module response_builder
   assign out_code   = out_pair[5:1];
   assign out_branch = out_pair[0];
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge gclk[3] or negedge rst_n) begin
     if (!rst_n) begin
       fg_en <= '0;
       fg_we <= 1'b0;
@@ -353,7 +369,7 @@ module response_builder
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk[3]) begin
     if (fetch) begin
       fg_addr <= {1'b0, fetch_code.cell_index, fetch_code.window, fetch_word};
     end else begin

@@ -4,6 +4,8 @@
 
 module sign_correlator (
   input  logic                    clk,
+  input  logic                    enable,
+  input  logic                    scan_en,
   input  logic                    feed_valid,
   input  logic [127:0]            feed_midamble,
   input  logic [6:0]              feed_first,
@@ -28,6 +30,28 @@ module sign_correlator (
   localparam int SPAN   = 47;
   localparam int WIDTH  = 23;
   localparam int LOW    = 12;
+
+  localparam int SLOTS_PER_GATE = 6;
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // The registers are spread over six gates of the same enable. The tree
+  // builder puts at most 8 loads on a buffer (the Liberty fanout limit), so
+  // a gate of at most about 300 registers stays three buffer levels deep.
+  // Each gate takes six slots, and the last one the two slots left over and
+  // both feed stages.
+  logic [5:0] gclk;
+
+  for (genvar index = 0; index < 6; index++) begin : g_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gclk        (gclk[index])
+    );
+  end
 
   // ==========================================================================
   // Midamble window
@@ -55,7 +79,7 @@ module sign_correlator (
   logic [3:0]          offset_1;
   logic                phase_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk[5]) begin
     window   <= window_next;
     valid_1  <= feed_valid;
     spread_1 <= feed_spread;
@@ -92,7 +116,7 @@ module sign_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk[5]) begin
     sign       <= sign_next;
     value_a_re <= valid_1 ? data_a_re : '0;
     value_a_im <= valid_1 ? data_a_im : '0;
@@ -113,8 +137,13 @@ module sign_correlator (
   // high part a cycle later, which halves the carry chain. An idle cycle
   // has zero value and sign, so it leaves a slot unchanged and takes in a
   // waiting carry. Every drain ends with such a cycle before the readout.
-  logic signed [WIDTH-1:0] acc_re [SLOTS];
-  logic signed [WIDTH-1:0] acc_im [SLOTS];
+  //
+  // The accumulators are packed arrays. Synthesis maps an unpacked array to
+  // a memory, and a memory written on the clocks of several gates is not
+  // mapped to flip-flops.
+  logic [SLOTS-1:0][WIDTH-1:0] acc_re;
+  logic [SLOTS-1:0][WIDTH-1:0] acc_im;
+
   logic [SLOTS-1:0]        carry_re;
   logic [SLOTS-1:0]        carry_im;
   logic signed [WIDTH-1:0] next_re [SLOTS];
@@ -155,8 +184,8 @@ module sign_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    always_ff @(posedge gclk[slot / SLOTS_PER_GATE]) begin
       acc_re[slot]   <= shift ? next_re[slot] : sum_re[slot];
       acc_im[slot]   <= shift ? next_im[slot] : sum_im[slot];
       carry_re[slot] <= !shift && carry_next_re[slot];

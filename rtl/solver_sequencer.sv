@@ -75,17 +75,22 @@ module solver_sequencer
   output logic [14:0]         rsqrt_pivot
 );
 
-  // free-running branch
-  // The gate is always enabled. It gives these registers one gate on the way
-  // from the root, as on every gated branch, so that the branches match.
-  logic free_clk;
+  // free-running branches
+  // The gates are always enabled. They give these registers one gate on the
+  // way from the root, as on every gated branch, so that the branches match.
+  // The registers are spread over two such gates. The tree builder puts at
+  // most 8 loads on a buffer (the Liberty fanout limit), so a gate of at most
+  // about 300 registers stays three buffer levels deep.
+  logic [1:0] free_clk;
 
-  clock_gate u_free_gate (
-    .clk         (clk),
-    .enable      (1'b1),
-    .test_enable (1'b0),
-    .gclk        (free_clk)
-  );
+  for (genvar index = 0; index < 2; index++) begin : g_gate
+    clock_gate u_free_gate (
+      .clk         (clk),
+      .enable      (1'b1),
+      .test_enable (1'b0),
+      .gclk        (free_clk[index])
+    );
+  end
 
   // The SB and SV request registers sit at their macros on the west and east
   // sides of the die. Each group has a free-running gate of its own, so that
@@ -248,7 +253,7 @@ module solver_sequencer
   // the keep attribute stops synthesis from merging them with the copies.
   logic solving;
 
-  (* keep *) always_ff @(posedge free_clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       proc_buf <= 1'b0;
       solving  <= 1'b0;
@@ -258,7 +263,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PH_IDLE;
     end else begin
@@ -266,7 +271,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       waiting   <= 2'b00;
       older     <= 1'b0;
@@ -312,7 +317,7 @@ module solver_sequencer
   logic [2:0] groups;
   logic [1:0] pairs;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       count      <= 5'd1;
       count_last <= 5'd0;
@@ -460,7 +465,7 @@ module solver_sequencer
 
   assign z_coming = z_count[field] + 10'(z_pending[field]);
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       z_lead <= '0;
       z_lag  <= '0;
@@ -940,7 +945,7 @@ module solver_sequencer
     endcase
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       stage       <= ST_IDLE;
       barrier     <= 1'b0;
@@ -1205,7 +1210,7 @@ module solver_sequencer
   assign transpose_write = transpose_active && !fg_busy_next && !fresh_fg_next;
   assign z_write         = z_pending;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       result_active    <= 1'b0;
       result_age       <= '0;
@@ -1368,7 +1373,7 @@ module solver_sequencer
 
   // The operation is registered whether it issues or not and cleared a
   // stage later, which keeps the late issue decision off its bits.
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       issue_q       <= '0;
       issue_q_valid <= 1'b0;
@@ -1436,7 +1441,7 @@ module solver_sequencer
   assign tap_row_coming       = row_active_coming ? {row_pair, 3'(row_next - 6'd14)}
                                                   : transpose_row_coming;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       tap_lane  <= '0;
       tap_index <= '0;
@@ -1618,7 +1623,7 @@ module solver_sequencer
     end
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       fg_req    <= '0;
       cr_req    <= '0;
@@ -1650,7 +1655,7 @@ module solver_sequencer
 
   assign pivot_cycle = column_next - 6'd9;
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge free_clk[0]) begin
     if (rst_n) begin
 
       // every column step ends within 12 cycles of its pivot

@@ -57,17 +57,44 @@ proc ::delay_gate {gate index} {
   $clock connect $net
 }
 
+# The port whose clock reaches a gate, traced up through the tree's buffers
+# and the root gates. After the tree is built a gate's own clock net is a
+# tree net, never the port's: run r13 took every APB gate for a clk gate.
+proc ::gate_clock {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  error "balance: no clock port above [$gate getName]"
+}
+
 # Every unit gate with its clock's name and its branch's sinks. The two
 # gates at the root drive the trunk, not a branch.
 proc ::branch_gates {} {
   set block    [ord::get_db_block]
-  set pclk_net [[$block findBTerm pclk] getNet]
   set gates    {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     if {[$inst getName] in [list $::env(CLOCK_ROOT_GATE) $::env(CLOCK_AWAKE_GATE)]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    set clock_name [expr {[[$inst findITerm CLK] getNet] eq $pclk_net ? "pclk" : "clk"}]
+    set clock_name [gate_clock $inst]
     if {$gated ne "NULL"} {
       lappend gates $inst $clock_name [branch_sinks $gated]
     }

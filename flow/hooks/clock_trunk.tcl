@@ -239,21 +239,37 @@ foreach split $splits {
   incr depth
 }
 
-# each gate to its nearest tap
+# each gate to its nearest tap with room
+# A tap drives its gates directly, so that no tree level stands between tap
+# and gate. In run r13 a tap with a tree buffer and seven gates gave the lane
+# gates a slew of 0.19 ns and 0.3 ns of gate delay, against 0.21 ns at a
+# lightly loaded tap. The gates nearest a tap are served first.
+set tap_limit 6
 set taps $level
-set tap_loads [dict create]
+set claims {}
 foreach {iterm x y} $sinks {
-  set best ""
-  set best_distance 1e12
+  set distances {}
   foreach {tap tap_x tap_y} $taps {
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
+    lappend distances [list $tap [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
   }
-  $iterm connect $best
-  dict incr tap_loads [$best getName]
+  set distances [lsort -real -index 1 $distances]
+  lappend claims [list $iterm [lindex $distances 0 1] $distances]
+}
+if {[llength $claims] > $tap_limit * [llength $taps] / 3} {
+  error "clock trunk: [llength $claims] gates for [llength $taps] taps of $tap_limit"
+}
+set tap_loads [dict create]
+foreach {tap x y} $taps {
+  dict set tap_loads [$tap getName] 0
+}
+foreach claim [lsort -real -index 1 $claims] {
+  lassign $claim iterm nearest distances
+  foreach entry $distances {
+    set tap [lindex $entry 0]
+    if {[dict get $tap_loads [$tap getName]] < $tap_limit} break
+  }
+  $iterm connect $tap
+  dict incr tap_loads [$tap getName]
 }
 puts "clock trunk: gates per tap [dict values $tap_loads]"
 
@@ -262,9 +278,8 @@ puts "clock trunk: gates per tap [dict values $tap_loads]"
 # ----------------------------------------------------------------------------
 
 # The global router keeps clock nets that drive no register on Metal5 and
-# TopMetal1. The trunk carries no double-width rule: with it, global routing
-# of run r12 did not converge (up to 860 gcells over, every one on a trunk
-# net, with the buffers between the straps as well as on them).
+# TopMetal1, and the trunk's rule of double width and spacing on Metal5 is
+# set with the router's layers.
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -274,9 +289,6 @@ global_connect
 # The tree builder works only below the taps and behind each gate. A gated
 # net that is not listed would get no tree.
 set tree_names [list [$awake getName]]
-foreach {tap x y} $taps {
-  lappend tree_names [$tap getName]
-}
 lappend tree_names [[[$block findBTerm pclk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in [list $gate(root) $gate(awake)]} continue

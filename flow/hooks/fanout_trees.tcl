@@ -6,8 +6,9 @@
 # sg13g2_buf_1 with slews up to 1.3 ns, and scan_en got its tree only from
 # repair after the clock tree. Each net listed in FANOUT_TREE_NETS loses the
 # buffers that placement gave it and gets a tree by location instead:
-# sg13g2_buf_4 for every 16 loads, sg13g2_buf_8 for every 8 of those, and a
-# sg13g2_buf_16 at the driver.
+# sg13g2_buf_4 for every 8 loads, sg13g2_buf_8 for every 8 of those, and a
+# sg13g2_buf_16 at the driver. Every level keeps to the Liberty fanout limit
+# of 8: run r13's leaves of 16 were split again by repair with sg13g2_buf_1.
 
 # Loads of a net, through any buffers on it, and the buffers passed
 proc ::fanout_cone {net} {
@@ -36,7 +37,7 @@ proc ::iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Loads split by location, across the longer side, into groups of at most size
+# Loads split by location, across the longer side, into full groups of size
 proc ::split_loads {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -45,7 +46,8 @@ proc ::split_loads {items size} {
   set ys [lsort -integer [lmap item $items {lindex $item 2}]]
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set items [lsort -integer -index $index $items]
-  set half  [expr {[llength $items] / 2}]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set half   [expr {($groups / 2) * $size}]
   return [concat [split_loads [lrange $items 0 [expr {$half - 1}]] $size] \
                  [split_loads [lrange $items $half end] $size]]
 }
@@ -123,7 +125,7 @@ foreach entry $::env(FANOUT_TREE_NETS) {
   # leaves, then levels until the driver's buffer takes at most 8
   set items [lmap iterm $loads {list $iterm {*}[iterm_centre $iterm]}]
   set level 0
-  set size  16
+  set size  8
   set master sg13g2_buf_4
   while {[llength $items] > 8} {
     set next  {}
@@ -134,7 +136,6 @@ foreach entry $::env(FANOUT_TREE_NETS) {
     }
     puts "fanout trees: $name level $level, [llength $next] $master for [llength $items] loads"
     set items  $next
-    set size   8
     set master sg13g2_buf_8
     incr level
   }

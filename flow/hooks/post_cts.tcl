@@ -82,6 +82,28 @@ foreach net $tap_nets {
 }
 puts "tree corrections: $taps_merged tap root buffers merged into their taps"
 
+# The tree builder's wire repair split the trunk's feed with a buffer in run
+# r13 (0.24 ns on every clock path). A trunk net is sized by hand, so such a
+# buffer is taken out again.
+set trunk_repairs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+  set source [[$inst findITerm A] getNet]
+  set out    [[$inst findITerm X] getNet]
+  if {$source eq "NULL" || $out eq "NULL"} continue
+  if {![regexp {^clk_trunk_.*_net$} [$source getName]] || [$source getName] eq "clk_trunk_awake_net"} continue
+  if {[regexp {^clk_trunk_} [$inst getName]]} continue
+  set moved [lmap iterm [$out getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  incr trunk_repairs
+}
+puts "tree corrections: $trunk_repairs repair buffers taken off the trunk"
+
 # 2. A clock buffer drives at most 8 loads (the Liberty fanout limit). The
 # tree builder left 14 roots of gated trees with 16 or 32 in r09: their
 # loads are halved by location until each group has 8 or fewer, and each
