@@ -596,11 +596,14 @@ width is taken again from the full outline's final area (standard cells,
 diodes and macros, as the utilization is measured) by
 scripts/narrow_outline.py and rounded up to the site grid, so that the
 revision stays at or below 48%: on the area of run r12 (3.691 mm2) it is
-3,224.16 um, a strip of 356.16 um. The SV column and the east zone move
-west with the east edge, and every other strip stays. A floorplan whose
-strips would stand closer than two halos stops. West and north pins keep their exact positions, and east pins
-keep their order on the new edge. Only buffering and sizing may change the
-netlist, proved equivalent. Every target holds.
+3,224.16 um, a strip of 356.16 um. The strip comes from the east zone
+alone, which narrows from 632.82 to 276.66 um, so every macro column and
+supply strap west of it stays where it is. Moving the SV strips with the
+east edge would leave a slot of 34 um against FG1 and FG3 that no VSS strap
+crosses. A floorplan that leaves the east zone under 150 um stops. West
+and north pins keep their exact positions, and east pins keep their order
+on the new edge. Only buffering and sizing may change the netlist, proved
+equivalent. Every target holds.
 
 12 Verification
 ===============

@@ -11,12 +11,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Each macro stands upright (pins on a long side) in a column counted from the
-# core's west edge, except the solution vectors, which keep their distance
-# from the east edge when the outline narrows. North strips hang from the north edge, south strips stand
-# on the south edge. R90 turns the pin edge east, R270 west, so the two strips
-# of a pair face each other across their pocket. The solution vector strips
-# face east, toward the symbol output. Memories are numbered as in the bank
-# crossbar (SB0 to SB3, CR0 to CR3, FG0 to FG3, SV0 and SV1).
+# core's west edge. A narrower outline takes its strip from the east zone
+# alone, so that every column and strap west of it stays. North strips hang
+# from the north edge, south strips stand on the south edge. R90 turns the
+# pin edge east, R270 west, so the two strips of a pair face each other
+# across their pocket. The solution vector strips face east, toward the
+# symbol output. Memories are numbered as in the bank crossbar (SB0 to SB3,
+# CR0 to CR3, FG0 to FG3, SV0 and SV1).
 #
 #   memory  name  tier   edge  x (um)    orientation
 set strips {
@@ -32,8 +33,8 @@ set strips {
   9         FG1   north  west  2174.40   R270
   10        FG2   south  west  1404.00   R90
   11        FG3   south  west  2174.40   R270
-  12        SV0   north  east   824.16   R90
-  13        SV1   south  east   824.16   R90
+  12        SV0   north  west  2756.16   R90
+  13        SV1   south  west  2756.16   R90
 }
 
 # macros by their index in the crossbar's g_memory loop
@@ -81,9 +82,19 @@ foreach {index name tier edge x orientation} $strips {
 set halo    [expr {round(4.0 * $dbu)}]
 set capture [expr {round(24.0 * $dbu)}]
 
-# Strips of one tier stand at least two halos apart. On an outline too
-# narrow for the solution vectors at their distance from the east edge they
-# would reach FG1 and FG3, and the floorplan stops.
+# The east zone holds the symbol output and the east pins. Moving the SV
+# strips west with a narrower edge would leave a slot of 34 um against FG1
+# and FG3 that no VSS strap crosses, so the strips stay, and an outline that
+# leaves the east zone under 150 um stops the floorplan.
+set east_zone_um 150.0
+foreach {inst orientation} $placed {
+  set zone [expr {([$core xMax] - [[$inst getBBox] xMax] - $halo) / double($dbu)}]
+  if {$zone < $east_zone_um} {
+    utl::error FLW 903 "[$inst getName] leaves an east zone of [format %.2f $zone] um, less than $east_zone_um um"
+  }
+}
+
+# Strips of one tier stand at least two halos apart.
 foreach {inst orientation} $placed {
   foreach {other other_orientation} $placed {
     if {$inst eq $other} continue

@@ -96,14 +96,15 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 The RTL was frozen at commit aea81be. From there an RTL change needs a
 reason from a report, a review or a failing test. Coverage runs in CI from
-the freeze. The changes since the freeze, all in commit 3ab1e1b, and their
-reasons:
+the freeze. The changes since the freeze (commit 3ab1e1b, and commit 5f0a994
+for the gate branches) and their reasons:
 
 | Change | Reason |
 |---|---|
 | Root gate stops the core clock when no timeslot is in flight; wake controller; STATUS.CLOCK; awake gate for the always-on units | r12 idle-power report: 20.0% of busy power against 15%; design review R15 to R24 |
 | Lane scale_mask_3 bits 7 to 9 and bit 7 of the estimator's SB address become constants | r12 rtl report: un-reset flip-flops that always load 1 fail to pair (1,024 lane registers, A_ADDR[7] of four SB macros) |
 | The sequencer's SB and SV request registers get always-enabled gates of their own | r12 clock report: insertion delay 3.333 ns at sv_req[128], on a free branch spanning 2.5 mm |
+| No clock gate clocks more than 300 registers: the estimator gets 10 gates in parallel, each lane 4, the response builder 4 and the sequencer's free branch 2, all on their former enables | r13 clock report: insertion delay 3.507 ns; the estimator's gate (2,741 registers) had five buffer levels below it and each lane's (1,183) four |
 
 ## ECO
 
