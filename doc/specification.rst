@@ -492,12 +492,13 @@ Gate subtree                   0.55        0.25        0.89        lane: four bu
 Total                          2.90        1.34        3.11        limit 3.0 ns
 =============================  ==========  ==========  ==========  ====================================
 
-The lanes break the budget. A lane gate clocks 1,183 registers, which with
-at most 8 loads on each buffer takes four levels below the gate, and its tap
-buffer drives seven gates over 0.46 pF, so the gate sees a slew of 0.19 ns.
-A branch of at most 512 registers needs three levels. Splitting each lane's
-registers over three gates, and limiting a tap to four gates, is the next
-step; it is not made yet.
+In run r13 the lanes broke the budget: a lane gate clocked 1,183
+registers four buffer levels deep, and its tap drove seven gates over
+0.46 pF, so the gate saw a slew of 0.19 ns. With gate branches of at most
+300 registers (three levels) and taps that drive at most six gates
+directly, run r14's routed branches reached 2.757 ns at the latest
+register on the ECO stage's first extraction, against 3.434 ns in run r13
+on the same extraction.
 
 9.2 Power
 ---------

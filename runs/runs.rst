@@ -35,6 +35,8 @@ r12  35d02f4      routed              -0.747    -25.5     -0.080     0         0
 r12  35d02f4      ECO, sign-off       -0.551    -44.1     -0.032     .         0    1.87        92,574
 r13  d2d94ae      routed              -1.963    -257.0    -0.078     0         0    .           92,487
 r13  ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0    1.90        92,487
+r14  5f0a994      routed              -1.531    -211.1    -0.027     0         0    .           92,224
+r14  5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0    1.85        92,224
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 2 Records
@@ -53,3 +55,4 @@ r13  ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0
 * r11_eco.rst
 * r12_route.rst
 * r13_route.rst
+* r14_route.rst

@@ -46,17 +46,42 @@ read_db $::env(ODB)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-proc unannotated {} {
+# Unannotated drivers that drive a load. A driver with no load (the tree
+# builder's dummy loads, unused macro outputs) has no wire to extract.
+proc unannotated {{list_loaded 1}} {
   set report [file join /tmp unannotated_[pid].txt]
-  report_parasitic_annotation > $report
+  report_parasitic_annotation -report_unannotated > $report
   set channel [open $report]
-  set text [read $channel]
+  set lines [split [read $channel] "\n"]
   close $channel
   file delete $report
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> count]} {
     error "report_parasitic_annotation gave no count"
   }
-  return $count
+  if {!$list_loaded} {
+    return [list $count {}]
+  }
+  set loaded {}
+  foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+      if {![llength $pin]} {
+        error "report_parasitic_annotation lists $name, which is neither pin nor port"
+      }
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 && \
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
+    lappend loaded $name
+  }
+  return [list $count $loaded]
 }
 
 # A flat layout keeps slashes in its names, so an extractor may write its
@@ -64,18 +89,20 @@ proc unannotated {} {
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
   sta::set_path_divider $divider
-  set drivers [unannotated]
+  lassign [unannotated 0] drivers
   read_spef $::env(SPEF)
   sta::set_path_divider /
-  set missing [unannotated]
-  if {$missing > 0.01 * $drivers} {
-    error "the SPEF leaves $missing of $drivers drivers without parasitics"
+  lassign [unannotated] all missing
+  if {[llength $missing] > 0.01 * $drivers} {
+    error "the SPEF leaves [llength $missing] of $drivers drivers with loads without parasitics"
   }
-  set parasitics "SPEF [file tail $::env(SPEF)], $missing drivers unannotated"
+
+  set parasitics "SPEF [file tail $::env(SPEF)], [llength $missing] loaded drivers unannotated"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
+  set missing {}
 }
 
 # ----------------------------------------------------------------------------
@@ -106,6 +133,19 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
 }
 
 sta::worst_slack_cmd max
+
+# Every pin on a clock path must be annotated, or the insertion delay is
+# not measured.
+set clock_missing {}
+foreach name $missing {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] && [llength [get_property $pin clocks]]} {
+    lappend clock_missing $name
+  }
+}
+if {[llength $clock_missing]} {
+  error "the SPEF leaves [llength $clock_missing] clock pins without parasitics: [lrange $clock_missing 0 5]"
+}
 
 # ----------------------------------------------------------------------------
 # Arrivals

@@ -69,17 +69,42 @@ if {$::env(TASK) eq "nets"} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-proc unannotated {} {
+# Unannotated drivers that drive a load. A driver with no load (the tree
+# builder's dummy loads, unused macro outputs) has no wire to extract.
+proc unannotated {{list_loaded 1}} {
   set report [file join /tmp unannotated_[pid].txt]
-  report_parasitic_annotation > $report
+  report_parasitic_annotation -report_unannotated > $report
   set channel [open $report]
-  set text [read $channel]
+  set lines [split [read $channel] "\n"]
   close $channel
   file delete $report
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> count]} {
     error "report_parasitic_annotation gave no count"
   }
-  return $count
+  if {!$list_loaded} {
+    return [list $count {}]
+  }
+  set loaded {}
+  foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+      if {![llength $pin]} {
+        error "report_parasitic_annotation lists $name, which is neither pin nor port"
+      }
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 && \
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
+    lappend loaded $name
+  }
+  return [list $count $loaded]
 }
 
 # A flat layout keeps slashes in its names, so an extractor may write its
@@ -87,12 +112,12 @@ proc unannotated {} {
 if {$::env(SPEF) ne ""} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
   sta::set_path_divider $divider
-  set drivers [unannotated]
+  lassign [unannotated 0] drivers
   read_spef $::env(SPEF)
   sta::set_path_divider /
-  set missing [unannotated]
-  if {$missing > 0.01 * $drivers} {
-    error "the SPEF leaves $missing of $drivers drivers without parasitics"
+  lassign [unannotated] all missing
+  if {[llength $missing] > 0.01 * $drivers} {
+    error "the SPEF leaves [llength $missing] of $drivers drivers with loads without parasitics"
   }
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -8,87 +8,84 @@ block-Toeplitz system by a block Cholesky factor. The own-cell soft symbols
 leave on the east port toward the channel decoder. The block is one flat
 level, `geranium_jd`, with 14 SRAM macros.
 
-![Routed layout, run r13: macros blue, flip-flops orange, logic green, clock cells red](runs/r13_route.png)
+![Routed layout, run r14: macros blue, flip-flops orange, logic green, clock cells red](runs/r14_route.png)
 
 ## Status
 
-Nothing is signed off. The block of record is run r13: the full outline
+Nothing is signed off. The block of record is run r14: the full outline
 (3,580.32 x 2,385.18 um) from synthesis to GDS with the ECO stage, built
-from commit ffa84d7 (RTL of commit 3ab1e1b, bench of commit 9e9754c). Its
-sign-off run covered every check except coverage and mutants, which CI ran
-on the same RTL and bench, and drc, which runs on its own and had
-not finished when these figures were written (it passed on r09). Figures come from r13 unless a row says otherwise;
-runs/r13_route.rst records it.
+from commit 5f0a994 (gate branches of at most 300 registers, taps driving
+their gates, shared ties, the Metal5 trunk rule, three ECO rounds). Its
+sign-off run covered every check; drc takes over an hour and is reported
+in runs/r14_route.rst as far as it had run. Figures come from r14 unless a
+row says otherwise; runs/r14_route.rst records it.
 
 Closed:
 
 - Specification, interface and review tables (doc/), bit-true model with a
   floating-point reference, and eight generated bench cases.
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
-  (92,487 logic cells against a bar of 186,000), bench (12 runs, observing
-  the ports only), coverage, mutants (28 of 30 and 20 of 20, in CI).
-- Idle power: 4.62% of busy power (4.12 mW in the workload's idle window
-  against 89.1 mW), limit 15%. The core clock stops at a root gate when no
-  timeslot is in flight (Interface Specification, section 7); the changed
-  plan was reviewed before the RTL (design review R15 to R24), and the
-  bench's idle run covers the wake rule.
-- On r13 these checks pass: structure, crossings, placement, equiv,
-  gatesim, grid, macros, routing, antenna, parasitics, corners, power,
-  constrained, exceptions, sdc, ir, lvs, goals, clocks (clock slew at
-  typical now passes) and rtl (every register pairs after the RTL fix; 3 of
+  (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
+  the ports only), coverage, mutants (two survivors, listed below).
+- On r14 these sign-off checks pass: structure, placement, bench, equiv,
+  crossings, coverage, corners, grid, constrained, exceptions, sdc,
+  macros, power, gatesim, mutants, ir and rtl (every register pairs; 3 of
   41,418 compare points, in the reciprocal root, rest on 20,000 random
-  cycles, not a proof). Clocks and rtl failed only on their stale pending
-  rows, since removed.
-- Hold passes at every corner and mode. The ECO stage times each corner on
-  extractions scaled as sign-off scales them, and its last slack
-  (-0.051 ns) lies within 1 ps of sign-off's (-0.05124 ns).
-- Skew over every register and macro clock pin is 0.449 ns (slow) and
-  0.262 ns (fast), and the earliest macro is 0.097 ns ahead of the
-  registers' mean (check_clocks on sign-off's parasitics), after the ECO
-  balanced the gate branches on the routed block.
-- Scan: eight chains on clk of 1,468 to 1,469 flops and one on pclk of 88;
-  the scan-shift simulation flushes every chain of the routed netlist. The
-  four-state reset simulation shows no unknown control output after reset.
-- Global routing with no overflow, detailed routing with no violation, the
-  ECO stage and GDS.
+  cycles, not a proof).
+- Setup passes in both modes at every corner (it missed by 0.051 ns in
+  r13): +0.0476 ns at the slow corner, within 1 ps of the ECO stage's
+  last slack (+0.048 ns).
+- Utilization is 43.04%, 43% in whole percent (r13: 43.57%): ties are
+  shared by location, 2,316 tie-high cells for 9,635 pins.
+- Clock tree: no gate clocks more than 300 registers, so no branch is more
+  than three levels below its gate, and taps drive their gates directly.
+  On the ECO stage's first extraction the latest register was at 2.757 ns
+  (r13: 3.434 ns on the same extraction). pclk reads 1.0 ns at the slow
+  corner now that the balance traces each gate to its port (r13: 3.584 ns).
+- Scan: the scan-shift simulation flushes every chain of the routed
+  netlist, and the four-state reset simulation shows no unknown control
+  output after reset (both on r14).
+- drc passed on r13's layout (its own sign-off run, 67 minutes).
+- Global routing with no overflow and the Metal5 trunk rule, detailed
+  routing with no violation, the ECO stage and GDS.
 
 Open (each is a row of signoff/pending):
 
-- Setup: func slow misses by 0.051 ns at 3 endpoints (0.068 ns in all),
-  the SV1 read path to its capture register, after the ECO balance delayed
-  the macro clock by 0.2 ns.
-- Electrical: 8 slew, 20 capacitance and 4 fanout pins at the slow corner
-  (macro A_DOUT pins on long wires, gates driving wire buffers, and
-  repair's own load_slew buffers with 11 loads), and one macro BIST pin's
-  slew at fast.
-- Clock insertion delay: 3.507 ns for clk at the slow corner (limit
-  3.0 ns, r12: 3.333 ns). The lanes set it: each lane gate clocks 1,183
-  registers four buffer levels deep, and the root gate added 0.26 ns. The
-  next attempt splits each lane over three gates (Design Specification,
-  section 9.1). pclk reads 3.584 ns because the ECO balance took the APB
-  gates for clk gates; it must trace each gate to its port.
-- Utilization is 43.57%, 44% in whole percent (target 43%). 11,539 tie
-  cells, one for each flip-flop without reset, take 0.98% of the core;
-  sharing them would give about 42.6%.
-- The trunk still carries no double-width rule. The rule of r12 on every
-  layer failed again on r13's tree (usage 303 against 20 on TopMetal1);
-  on Metal5 alone it routed with no overflow, and it goes into the next
-  run (Design Specification, section 9.1).
+- Trunk opens: the ECO's last antenna rounds put diodes on 8 trunk nets and
+  routed them again under the Metal5 rule, which left each in two pieces
+  (lvs, routing and parasitics fail on them; the routed database before the
+  ECO had them whole). The next run keeps diodes off the trunk nets.
+- Hold: -0.0086 ns at the fast corner at 3 endpoints from rx_data, whose
+  port budget follows the earliest register while the slot writer's
+  branch arrives 0.16 ns later.
+- Electrical: 15 slew, 14 capacitance and 4 fanout pins at the slow corner
+  (long nets behind weak gates, macro A_DOUT pins on long wires, repair's
+  load_slew buffers whose loads include antenna diodes), and one macro BIST
+  pin's slew at fast and typical.
+- Antenna: one net at a ratio of 230.5 on Metal5 (limit 200).
+- Clock slew: 158.92 ps at the typical corner at 3 pins of the sequencer's
+  SV request branch (limit 150 ps).
+- Clock insertion delay is not measured on sign-off's parasitics while 8
+  trunk nets are open; check_clocks fails rather than time a clock net
+  with partial parasitics.
 - Two mutants survive that no test at the ports can see: the sequencer's
-  chain_row without reset (loaded before every use) and bit 57 of the
-  estimator's reconstruction store (a zero-extension bit that nothing
-  reads, outside every layout of the Design Specification, section 5.2).
+  issue_q_valid, which is never reset, and bit 57 of the estimator's
+  reconstruction store (a zero-extension bit that nothing reads, outside
+  every layout of the Design Specification, section 5.2).
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- The hand-off views have not been written from r13; `make views` now
-  writes a standalone SDC for each mode.
-- runs/signoff.csv still holds r09's figures; `signoff run --record`
-  follows the closing run.
-- The second revision is not built. Its scripts are in place and tried on
-  floorplans: the east pin order check (with its swapped-pin case), the
-  narrow core width from the full outline's utilization report, and the
-  narrow flow and check targets.
+- The hand-off views have not been written from r14, and runs/signoff.csv
+  still holds r09's figures; `signoff run --record` follows the closing
+  run.
+- The second revision is not built. Its scripts are in place, and its plan
+  was reviewed (design review N1 to N9): the strip now comes from the east
+  zone alone.
+- A further change is ready on branch unit-stop and not landed: the core
+  clock stops at the unit gates instead of a root gate, which takes one
+  clock gate off every clock path. Its RTL passes the bench, and its
+  routed branches reached 2.648 ns on the same extraction (r14: 2.757 ns);
+  it costs about 1.3 mW of idle power for the running trunk.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -110,16 +107,18 @@ for the gate branches) and their reasons:
 
 Repair left after routing runs as `make eco` (flow/eco.tcl) on a copy of
 the routed database in a variant of its own. Antenna diodes come first.
-Each of two rounds then times the block on parasitics extracted with the
+Each of three rounds then times the block on parasitics extracted with the
 kit's OpenRCX rules and sign-off's via resistances in a process of its own
 (flow/extract.tcl), with the capacitance scaled per corner as sign-off
-scales it (1.12 slow, 0.88 fast). The first round balances the clock gate
-branches on that extraction. Each round repairs slew, capacitance, setup
+scales it (1.12 slow, 0.88 fast). The first round delays, on that
+extraction, each clock gate branch more than 0.2 ns ahead of the latest of
+its clock. Each round repairs slew, capacitance, setup
 and hold by adding, moving and resizing cells with the clock tree held,
 removes the wires of every touched net and routes them again. Antenna
 rounds, fill, the flow's final report and GDS follow. The stage fails if a
-net is left without wires. Runs r11 to r13 record it; on r13 its last
-slack lay within 1 ps of sign-off's.
+net is left without wires, but not if a net is left in pieces (run r14,
+section Status). Runs r11 to r14 record it; on r13 its last slack lay
+within 1 ps of sign-off's.
 
 ## Targets
 
@@ -128,21 +127,21 @@ in the following table. Each figure names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r13 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | -0.051 ns, 3 endpoints | r13 sign-off |
-| Hold, every corner | WNS >= 0 | passes | r13 sign-off |
-| APB clock | 20 ns | no failing pclk path | r13 sign-off |
-| Electrical, every corner | no pin over its limit | 8 slew, 20 capacitance, 4 fanout (slow) | r13 sign-off |
-| Clock slew, typical | at most 150 ps | passes | r13 sign-off |
-| Scan shift | 25 MHz, chains within 10% | 1,468-1,469 and 88, flushed | r13 |
-| Clock insertion delay | at most 3.0 ns | clk 3.507 ns slow, 1.597 ns fast; pclk 3.584 ns slow | r13 |
-| Clock skew | at most 0.6 ns | 0.449 ns slow, 0.262 ns fast | r13 |
-| Macro clock advance | at most 0.25 ns | 0.097 ns | r13 |
-| Idle power | at most 15% of busy | 4.62% (4.12 of 89.1 mW) | r13 |
-| Static IR drop | at most 2% per rail | passes | r13 sign-off |
-| Utilization | 43% in whole percent | 43.57% | r13 |
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r14 sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.048 ns | r14 sign-off |
+| Hold, every corner | WNS >= 0 | -0.0086 ns at fast, 3 endpoints from rx_data | r14 sign-off |
+| APB clock | 20 ns | no failing pclk path | r14 sign-off |
+| Electrical, every corner | no pin over its limit | 15 slew, 14 capacitance, 4 fanout (slow) | r14 sign-off |
+| Clock slew, typical | at most 150 ps | 158.92 ps at 3 pins | r14 sign-off |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | r14 |
+| Clock insertion delay | at most 3.0 ns | not measured (8 trunk nets open); 2.757 ns on the ECO's first extraction | r14 |
+| Clock skew | at most 0.6 ns | not measured (8 trunk nets open) | r14 |
+| Macro clock advance | at most 0.25 ns | not measured (8 trunk nets open) | r14 |
+| Idle power | at most 15% of busy | IDLE_FIGURE | r14 |
+| Static IR drop | at most 2% per rail | passes | r14 sign-off |
+| Utilization | 43% in whole percent | 43.04% | r14 |
 | Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
-| Logic cells | planned 93,000, bar 186,000 | 92,487 | r13 sign-off |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | r14 sign-off |
 | Second revision | 48% utilization | scripts only | . |
 
 ## Documents
