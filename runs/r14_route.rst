@@ -132,3 +132,45 @@ named net at its driver.
 
 The clock slew miss is on the sequencer's SV request branch (26
 registers at the SV strips), whose leaf drives a long wire.
+
+5 Own checks
+============
+
+On the routed netlist and sign-off's parasitics::
+
+    scan_shift   every chain flushed: PASS (cut chain: FAIL, as it must)
+    reset_sim    no unknown control output after reset: PASS (unreset
+                 register: FAIL, as it must)
+    utilization  43.04%, 43% in whole percent: PASS
+    idle/busy    3.30%: 3.075 mW against 93.248 mW: PASS
+    check_clocks FAIL: the SPEF leaves 20 clock pins without parasitics
+                 (clk_trunk_1_0/X, clk_trunk_2_0/A, ...), so no insertion
+                 delay, skew or macro advance is given
+
+check_clocks and idle_power first stopped on 1,337 unannotated drivers,
+over their 1% rule: 1,270 of them are the tree builder's dummy loads and
+64 unused macro outputs, which drive nothing. Both now count only drivers
+with loads, and check_clocks fails on any clock pin without parasitics,
+which r14's open trunk nets show.
+
+6 Results
+=========
+
+============================  ===========  ===========  ===========
+Figure                        Target       r13          r14
+============================  ===========  ===========  ===========
+setup WNS, func slow          0 ns         -0.051 ns    +0.048 ns
+hold WNS, fast                0 ns         passes       -0.009 ns
+electrical pins, slow         0            32           33
+latest clock register, ECO    3.0 ns       3.434 ns     2.757 ns
+extraction before balance
+pclk insertion, slow          3.0 ns       3.584 ns     1.005 ns
+utilization                   43%          43.57%       43.04%
+idle power over busy          15%          4.62%        3.30%
+trunk nets open               0            0            8
+============================  ===========  ===========  ===========
+
+The pclk figure of r14 comes from the check_clocks run before the clock
+pin rule was added, on the same parasitics. drc had not finished when
+this record was written; it passed on r13's layout in a run of its own
+(67 minutes). Not run in this record: the views and the second revision.

@@ -42,6 +42,9 @@ Closed:
   On the ECO stage's first extraction the latest register was at 2.757 ns
   (r13: 3.434 ns on the same extraction). pclk reads 1.0 ns at the slow
   corner now that the balance traces each gate to its port (r13: 3.584 ns).
+- Idle power: 3.30% of busy power (3.08 mW in the workload's idle window
+  against 93.2 mW), limit 15%. The core clock stops at a root gate when
+  no timeslot is in flight (Interface Specification, section 7).
 - Scan: the scan-shift simulation flushes every chain of the routed
   netlist, and the four-state reset simulation shows no unknown control
   output after reset (both on r14).
@@ -137,7 +140,7 @@ in the following table. Each figure names the run that produced it.
 | Clock insertion delay | at most 3.0 ns | not measured (8 trunk nets open); 2.757 ns on the ECO's first extraction | r14 |
 | Clock skew | at most 0.6 ns | not measured (8 trunk nets open) | r14 |
 | Macro clock advance | at most 0.25 ns | not measured (8 trunk nets open) | r14 |
-| Idle power | at most 15% of busy | IDLE_FIGURE | r14 |
+| Idle power | at most 15% of busy | 3.30% (3.08 of 93.2 mW) | r14 |
 | Static IR drop | at most 2% per rail | passes | r14 sign-off |
 | Utilization | 43% in whole percent | 43.04% | r14 |
 | Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
