@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow
+.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -116,6 +116,19 @@ reset-sim-bad:
 	status=$$?; grep -E '^(FAIL|ERROR)' $(SIM)/reset_sim_bad/check.log; \
 	if [ $$status -ne 1 ]; then echo "reset_sim exited with $$status on an unreset register"; exit 1; fi
 	while read -r line; do grep -qF "$$line" $(SIM)/reset_sim_bad/check.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/reset_sim_unreset/expected.txt
+
+# The ECO stage's opens check must list the one net in two pieces of its
+# case, and fail (exit 1) on the same file cut short.
+SPEF_CASE = tests/cases/spef_open
+
+spef-opens-bad:
+	mkdir -p $(STACHECKS)/bad
+	python3 flow/spef_opens.py $(SPEF_CASE)/open.spef $(STACHECKS)/bad/opens.txt
+	diff $(SPEF_CASE)/expected.txt $(STACHECKS)/bad/opens.txt
+	head -n 50 $(SPEF_CASE)/open.spef > $(STACHECKS)/bad/cut.spef
+	if python3 flow/spef_opens.py $(STACHECKS)/bad/cut.spef $(STACHECKS)/bad/cut.txt; then \
+	  echo "spef_opens passed a file cut inside a net"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Clocks, utilization and idle power

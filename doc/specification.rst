@@ -469,7 +469,15 @@ sg13g2_buf_2 for each 0.18 ns beyond that, so that the branches stay within
 the skew limit while the mean stays below the latest branch. In run r13 the
 stage aligned every branch to the latest at 0.1 ns a buffer: two buffers
 took 0.42 ns, an early branch became the latest (3.507 ns), and a memory
-clock came 0.2 ns later than its read path allowed.
+clock came 0.2 ns later than its read path allowed. The ECO stage puts these
+buffers below the gate, between its output and its branch, and holds every
+cell on a trunk net in place, so that no trunk net is rerouted for them: in
+run r14 the buffers stood ahead of the gates on the taps' nets, and 8 trunk
+nets left the stage in two pieces. Where a clock net that reaches registers
+or memories still has a slew over 170 ps at the slow corner on the stage's
+first extraction (at most about 143 ps at the typical corner, from the
+ratio of 0.66 to 0.84 between the two on r14's routed block), its driver is
+sized up, or, at sg13g2_buf_16 already, split in two beside itself.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every clock
 pin of a clock, registers and macros alike, at every corner. A macro's clock

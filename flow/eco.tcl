@@ -15,6 +15,12 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 
+# The port budgets are read again in round 1, once the branches are
+# balanced on extracted parasitics: sign-off takes each budget from the
+# register nearest the mean clock arrival of the layout it times. In run
+# r14 the stage kept the budgets of its start, sign-off's reference
+# register sat 0.16 ns ahead of the slot writer's branch, and three rx_data
+# paths missed hold by 8.6 ps at the fast corner.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -52,6 +58,9 @@ proc ::instance_states {} {
   return $states
 }
 
+# Nets that lose loads to a new cell fed from elsewhere: no cell of theirs
+# changes, so the mender names them.
+set ::extra_dirty {}
 proc ::unroute_changed {before} {
   set after [instance_states]
   set dirty [dict create]
@@ -65,13 +74,22 @@ proc ::unroute_changed {before} {
       }
     }
   }
+  foreach net $::extra_dirty {
+    dict set dirty [$net getName] $net
+  }
+  set ::extra_dirty {}
+  set trunk 0
   foreach net [dict values $dirty] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "eco: trunk net [$net getName] unrouted"
+      incr trunk
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $dirty] nets unrouted"
+  puts "eco: [dict size $dirty] nets unrouted, $trunk of them trunk nets"
 }
 
 # The clock tree is held: in run r11 this repair buffered the trunk's NDR
@@ -89,6 +107,29 @@ proc ::hold_clock_tree {{state 1}} {
   }
 }
 
+# Every cell with a pin on a trunk net (the nets with the Metal5 rule) stays
+# where it is for the whole stage, so that no trunk net goes
+# back to the router: detailed placement would otherwise shift a unit gate
+# beside a new buffer, and its tap's net would lose its wires.
+proc ::fix_trunk_cells {} {
+  set nets  0
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    incr nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] $inst
+    }
+  }
+  foreach inst [dict values $cells] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "eco: [dict size $cells] cells on $nets trunk nets held in place"
+}
+
 # Parasitics of the routed database, extracted with the kit's OpenRCX rules
 # in a process of its own: extraction reorders the wires, after which the
 # detailed router of this session stops on them (DRT-1010). Each corner
@@ -100,9 +141,60 @@ proc ::extract_both {round} {
   exec env ODB=$odb SPEF=$spef openroad -no_splash -no_init -exit $::eco_dir/extract.tcl \
     > $::env(REPORTS_DIR)/eco_extract_$round.log 2>@1
   file delete $odb
+  set opens [open_nets $spef $round]
+  if {[llength $opens]} {
+    heal $opens
+    return [extract_both ${round}_healed]
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
+  file delete $spef
+}
+
+# Nets whose extracted resistors fall into pieces (flow/spef_opens.py). The
+# router reports no open: run r14's ECO ended with 8 trunk nets in two
+# pieces and no router violation.
+proc ::open_nets {spef round} {
+  set list $::env(REPORTS_DIR)/eco_opens_$round.txt
+  puts [exec python3 $::eco_dir/spef_opens.py $spef $list]
+  set channel [open $list]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $names
+}
+
+# An open net loses its wires and is routed again without the trunk rule.
+# In run r16 the stage's first antenna rounds left the same 8 trunk nets in
+# pieces as r14's ECO had, among them the root and feed nets, which no
+# change had touched: the routed database ahead of the stage extracts whole,
+# so the router's rewrite of nets under the rule breaks them. A net open a
+# second time after its reroute stops the stage.
+set ::healed [dict create]
+proc ::heal {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    dict incr ::healed $name
+    if {[dict get $::healed $name] > 2} {
+      error "eco: $name still open after two reroutes"
+    }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: open net $name not in the block"
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "eco: trunk net $name routed again without the trunk rule"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $names] open nets routed again"
+  detailed_route {*}$::route_args
 }
 
 proc ::report_round {label} {
@@ -125,6 +217,10 @@ proc ::antenna_rounds {} {
     unroute_changed $before
     detailed_route {*}$::route_args
   }
+  # the diodes just placed on trunk nets are held too: in run r16's first
+  # round a tap's net went back to the router, where only its diodes were
+  # free to move
+  fix_trunk_cells
 }
 
 # The tree's branches were balanced on the placement estimate. In run r13
@@ -154,26 +250,336 @@ proc ::balance_branches {} {
   foreach {gate clock_name mean} $arrival {
     set count [expr {int(([dict get $latest $clock_name] - $mean - 0.2) / 0.18)}]
     for {set index 0} {$index < $count} {incr index} {
-      delay_gate $gate eco_$index
+      delay_branch $gate $index
       incr added
     }
   }
   puts "eco balance: latest [format %.3f [dict get $latest clk]] ns on clk, $added buffers ahead of gates"
 }
 
+# Clock slew is held to 150 ps at the typical corner at every register and
+# memory clock pin (Design Specification, section 9); the tree's own buffer
+# and gate inputs are not counted. The stage times the
+# slow corner: on run r14's routed block the typical slew at a clock pin
+# was 0.66 to 0.84 of the slow one (19 pins over 100 ps), so a driver whose
+# loads see more than 170 ps at the slow corner (at most 143 ps typical) is
+# sized up one step, or split in two where it is a buffer at its largest
+# size. r14 had 3 pins at 158.9 ps typical, on the sequencer's
+# solution-vector request branch. Trunk nets are left as they are.
+proc ::next_size {master} {
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] || $size >= 16} {
+    return ""
+  }
+  set bigger [[ord::get_db] findMaster ${family}_[expr {$size * 2}]]
+  return [expr {$bigger eq "NULL" ? "" : $bigger}]
+}
+
+proc ::clock_slew {} {
+  set limit 0.170e-9
+  set sized 0
+  set kept  {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver ""
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      # only the registers' and memories' pins count, not the tree's own
+      if {[regexp {^sg13g2_(buf|inv|slgcp|antenna)} [[$inst getMaster] getName]]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew * 1e-9 > $worst} {
+        set worst [expr {$slew * 1e-9}]
+      }
+    }
+    if {$driver eq "" || $worst <= $limit} continue
+    set master [[$driver getMaster] getName]
+    set bigger [next_size $master]
+    set worst_ns [format %.3f [expr {$worst * 1e9}]]
+    if {$bigger ne ""} {
+      puts "eco clock slew: [$driver getName] $master to [$bigger getName], $worst_ns ns at the slow corner"
+      $driver swapMaster $bigger
+      incr sized
+      continue
+    }
+    # a buffer at its largest size gets a copy beside it, fed from the same
+    # net, which drives the far half of the loads on a clock net of its own
+    set loads [net_loads $net]
+    if {![regexp {^sg13g2_buf_} $master] || [llength $loads] < 2 ||
+        [[set input [[$driver findITerm A] getNet]] getNonDefaultRule] ne "NULL"} {
+      lappend kept "[$driver getName] ($master, $worst_ns ns)"
+      continue
+    }
+    lassign [iterm_center [$driver findITerm X]] x y
+    lassign [split_loads $loads [list $x $y]] near far
+    set copy [buffer_loads $master $input $far $x $y]
+    [[$copy findITerm X] getNet] setSigType CLOCK
+    lappend ::extra_dirty $net
+    puts "eco clock slew: [$driver getName] $master split, [llength $far] of [llength $loads] loads to [$copy getName], $worst_ns ns at the slow corner"
+    incr sized
+  }
+  puts "eco clock slew: $sized drivers sized up or split; left: [llength $kept] [lrange $kept 0 4]"
+}
+
+# ----------------------------------------------------------------------------
+# Electrical misses the repair leaves
+# ----------------------------------------------------------------------------
+
+# Run r14's three rounds left the same slew, capacitance and fanout misses
+# at the start of every round (eco_electrical_round_*_start.rpt): o21ai_1
+# cells driving 290 um to a wire buffer (3.4 ns against 2.5), buffers
+# driving 11 memory mask pins (fanout limit 8) or 397 fF (limit 300), and
+# memory data outputs over their 64 fF. Each net named in the stage's own
+# report is mended at its driver:
+#  - a memory output gets a buffer at its pin, which takes every load;
+#  - a buffer over its fanout or capacitance gets a copy beside it, fed
+#    from the same net, which takes the half of the loads on the far side
+#    of the loads' median along the net's longer axis;
+#  - any other driver gets one buffer beside it that takes every load, or
+#    two that share them where the capacitance is over 200 fF.
+# Antenna diodes stay with the load they sit beside.
+
+# Report lines are 'pin limit value slack (VIOLATED)' under the headers
+# 'max slew', 'max fanout' and 'max capacitance'.
+proc ::electrical_nets {report} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set channel [open $report]
+  set kind ""
+  set nets [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|fanout|capacitance)$} $line -> found]} {
+      set kind $found
+      continue
+    }
+    if {![string match {*(VIOLATED)} $line]} continue
+    if {$kind eq "" || ![regexp {^(\S+)\s} $line -> pin]} {
+      error "eco electrical: unparsed line '$line' in $report"
+    }
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+      puts "eco electrical: port $pin left as it is"
+      continue
+    }
+    if {![dict exists $names $inst_name]} {
+      error "eco electrical: no instance $inst_name in the block"
+    }
+    set iterm [[dict get $names $inst_name] findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco electrical: no net at $pin"
+    }
+    set net [$iterm getNet]
+    dict lappend nets [$net getName] $kind
+  }
+  close $channel
+  return $nets
+}
+
+proc ::iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer of the given master at x y (database units) between source and
+# the given loads; returns it.
+set ::electrical_count 0
+proc ::buffer_loads {master source loads x y} {
+  set block [ord::get_db_block]
+  set name  "eco_drive_[incr ::electrical_count]"
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {$x / 480 * 480}] [expr {$y / 3780 * 3780}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    switch [[$iterm getMTerm] getIoType] {
+      INPUT  { if {$source ne "NULL"} { $iterm connect $source } }
+      OUTPUT { $iterm connect $net }
+    }
+  }
+  return $inst
+}
+
+# The loads split in two at their median along the longer axis; the half
+# farther from the driver comes second.
+proc ::split_loads {loads driver_xy} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [iterm_center $iterm] $axis] [$iterm getInst] [$iterm getMTerm] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $item 3]
+  }
+  set half  [expr {[llength $sorted] / 2}]
+  set low   [lrange $sorted 0 [expr {$half - 1}]]
+  set high  [lrange $sorted $half end]
+  set cut   [lindex [iterm_center [lindex $high 0]] $axis]
+  if {[lindex $driver_xy $axis] >= $cut} {
+    return [list $high $low]
+  }
+  return [list $low $high]
+}
+
+# The input pins of a net, but for those of held cells, which can't be
+# moved to another net.
+proc ::net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![[$iterm getInst] isDoNotTouch]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc ::mend_electrical {report} {
+  set block [ord::get_db_block]
+  set nets  [electrical_nets $report]
+  set mended 0
+  set left   {}
+  dict for {name kinds} $nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} {
+      lappend left "$name (clock or held)"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set loads [net_loads $net]
+    if {$driver eq "" || [llength $loads] == 0} {
+      lappend left "$name (no cell driver)"
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lassign [iterm_center $driver] x y
+    if {[[$inst getMaster] isBlock]} {
+      buffer_loads sg13g2_buf_4 $net $loads $x $y
+    } elseif {[regexp {^sg13g2_buf_\d+$} $master] && [llength $loads] > 1} {
+      set input [[$inst findITerm A] getNet]
+      lassign [split_loads $loads [list $x $y]] near far
+      buffer_loads $master $input $far $x $y
+      lappend ::extra_dirty $net
+    } elseif {[regexp {^sg13g2_tie} $master]} {
+      # a tie with one load moves beside it; otherwise a tie of its own
+      # beside the far half of the loads
+      if {[llength $loads] == 1} {
+        lassign [iterm_center [lindex $loads 0]] fx fy
+        $inst setLocation [expr {$fx / 480 * 480}] [expr {$fy / 3780 * 3780}]
+      } else {
+        lassign [split_loads $loads [list $x $y]] near far
+        lassign [iterm_center [lindex $far 0]] fx fy
+        buffer_loads $master NULL $far $fx $fy
+      }
+      lappend ::extra_dirty $net
+    } elseif {"capacitance" in $kinds && [llength $loads] > 1} {
+      lassign [split_loads $loads [list $x $y]] near far
+      buffer_loads sg13g2_buf_4 $net $near $x $y
+      buffer_loads sg13g2_buf_4 $net $far $x $y
+    } else {
+      buffer_loads sg13g2_buf_4 $net $loads $x $y
+    }
+    puts "eco electrical: $name ([join [lsort -unique $kinds] {, }]) at [$inst getName] $master, [llength $loads] loads"
+    incr mended
+  }
+  puts "eco electrical: $mended nets mended, [llength $left] left: [lrange $left 0 4]"
+  return $mended
+}
+
+# A net that still breaks an antenna rule after the diode rounds gets a
+# buffer halfway between its driver and each failing pin, which takes that
+# pin, so that each gate sees about half the wire. Run r14 ended with one
+# such net (_021335_, 230.5 on Metal5 against 200, at a wire buffer's input
+# 290 um from its driver).
+proc ::mend_antennas {report} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set channel [open $report]
+  set pins {}
+  set net_name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name term]} {
+      if {![dict exists $names $inst_name]} {
+        error "eco antennas: no instance $inst_name in the block"
+      }
+      lappend pins [[dict get $names $inst_name] findITerm $term]
+    }
+  }
+  close $channel
+  set mended 0
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    if {[$net getSigType] in {CLOCK POWER GROUND}} {
+      puts "eco antennas: [$net getName] left as it is (clock)"
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco antennas: [$net getName] left as it is (no cell driver)"
+      continue
+    }
+    lassign [iterm_center $driver] dx dy
+    lassign [iterm_center $iterm] px py
+    buffer_loads sg13g2_buf_4 $net [list $iterm] [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+    puts "eco antennas: [$net getName] split halfway to [[$iterm getInst] getName]"
+    incr mended
+  }
+  return $mended
+}
+
 # ----------------------------------------------------------------------------
 # Antennas, then timing
 # ----------------------------------------------------------------------------
+
+fix_trunk_cells
 
 # Diodes load their nets. In run r12 they came after timing repair and left
 # 22 of the 66 slew misses on diode pins, so they now come first.
 antenna_rounds
 
 # A later round sees the first round's new buffers on extracted wires, where
-# the first could only estimate them.
+# the first could only estimate them. The diodes of the rounds' reroutes
+# are placed ahead of the last round, so that it times and mends them: in
+# run r14 they came after the last round and added 14 electrical misses
+# (49 at the end against 35 at the last round's start).
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 hold_clock_tree
 for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round == $rounds && $round > 1} {
+    antenna_rounds
+  }
   if {$round > 1 || $spef_given != 2} {
     extract_both $round
   }
@@ -183,9 +589,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     hold_clock_tree 0
     balance_branches
+    clock_slew
     hold_clock_tree
+    source $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
   }
   repair_design_helper
+  set report $::env(REPORTS_DIR)/eco_electrical_round_${round}_repaired.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report
+  mend_electrical $report
   repair_timing_helper -setup
   repair_timing_helper -hold
   detailed_placement
@@ -193,9 +605,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   detailed_route {*}$::route_args
 }
-hold_clock_tree 0
 
 antenna_rounds
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_rounds.log
+set before [instance_states]
+global_route -start_incremental
+if {[mend_antennas $::env(REPORTS_DIR)/eco_antennas_rounds.log]} {
+  detailed_placement
+  unroute_changed $before
+  global_route -end_incremental
+  detailed_route {*}$::route_args
+  antenna_rounds
+} else {
+  global_route -end_incremental
+}
+hold_clock_tree 0
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # A net with two or more pins and no wire is an open that the router left.

@@ -101,3 +101,27 @@ proc ::branch_gates {} {
   }
   return $gates
 }
+
+# The ECO stage delays a branch below its gate, between GCLK and the
+# branch, so that the trunk net at the gate's CLK keeps its wires. In run
+# r14 the buffers ahead of the gates put the taps' nets, which carry the
+# Metal5 rule, back to the router, and 8 trunk nets came out of the ECO in
+# two pieces.
+proc ::delay_branch {gate index} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set gated  [$gate findITerm GCLK]
+  set branch [$gated getNet]
+  set name   "[$gate getName]_late_$index"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block $master $name]
+  set box    [$gate getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $gated disconnect
+  $gated connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+}
