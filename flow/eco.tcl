@@ -217,10 +217,6 @@ proc ::antenna_rounds {} {
     unroute_changed $before
     detailed_route {*}$::route_args
   }
-  # the diodes just placed on trunk nets are held too: in run r16's first
-  # round a tap's net went back to the router, where only its diodes were
-  # free to move
-  fix_trunk_cells
 }
 
 # The tree's branches were balanced on the placement estimate. In run r13
