@@ -217,6 +217,10 @@ proc ::antenna_rounds {} {
     unroute_changed $before
     detailed_route {*}$::route_args
   }
+  # the diodes just placed on trunk nets are held too: in run r16's first
+  # timing round a tap's net (clk_trunk_4_10_net) went back to the router,
+  # where only its diodes were free to move
+  fix_trunk_cells
 }
 
 # The tree's branches were balanced on the placement estimate. In run r13
@@ -327,17 +331,22 @@ proc ::clock_slew {} {
 # ----------------------------------------------------------------------------
 
 # Run r14's three rounds left the same slew, capacitance and fanout misses
-# at the start of every round (eco_electrical_round_*_start.rpt): o21ai_1
+# at the start of every round (eco_electrical_round_*_start.rpt), and run
+# r16 began its second round with 74 misses where repair, on its estimate,
+# saw 7 (fanout buffers at 3.7 ns after the first round's reroute): o21ai_1
 # cells driving 290 um to a wire buffer (3.4 ns against 2.5), buffers
 # driving 11 memory mask pins (fanout limit 8) or 397 fF (limit 300), and
 # memory data outputs over their 64 fF. Each net named in the stage's own
-# report is mended at its driver:
+# report at the start of a round, on the extraction, is mended at its
+# driver ahead of the repair:
 #  - a memory output gets a buffer at its pin, which takes every load;
-#  - a buffer over its fanout or capacitance gets a copy beside it, fed
+#  - a buffer under sg13g2_buf_4 is sized up to it; one over its fanout or
+#    capacitance, or at sg13g2_buf_4 or more, gets a copy beside it, fed
 #    from the same net, which takes the half of the loads on the far side
-#    of the loads' median along the net's longer axis;
+#    of the loads' median along the net's longer axis; with one load it is
+#    sized up a step;
 #  - any other driver gets one buffer beside it that takes every load, or
-#    two that share them where the capacitance is over 200 fF.
+#    two that share them where the driver is over its capacitance limit.
 # Antenna diodes stay with the load they sit beside.
 
 # Report lines are 'pin limit value slack (VIOLATED)' under the headers
@@ -475,11 +484,29 @@ proc ::mend_electrical {report} {
     lassign [iterm_center $driver] x y
     if {[[$inst getMaster] isBlock]} {
       buffer_loads sg13g2_buf_4 $net $loads $x $y
-    } elseif {[regexp {^sg13g2_buf_\d+$} $master] && [llength $loads] > 1} {
-      set input [[$inst findITerm A] getNet]
-      lassign [split_loads $loads [list $x $y]] near far
-      buffer_loads $master $input $far $x $y
-      lappend ::extra_dirty $net
+    } elseif {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+      # a buffer under sg13g2_buf_4 is sized up to it; one over its fanout
+      # or capacitance gets a copy that takes the far half of the loads
+      set split [expr {[llength $loads] > 1 &&
+                       ("fanout" in $kinds || "capacitance" in $kinds || $size >= 4)}]
+      if {$size < 4} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        set master sg13g2_buf_4
+      } elseif {!$split} {
+        set bigger [next_size $master]
+        if {$bigger eq ""} {
+          lappend left "$name ($master, one load)"
+          continue
+        }
+        $inst swapMaster $bigger
+        set master [$bigger getName]
+      }
+      if {$split} {
+        set input [[$inst findITerm A] getNet]
+        lassign [split_loads $loads [list $x $y]] near far
+        buffer_loads $master $input $far $x $y
+        lappend ::extra_dirty $net
+      }
     } elseif {[regexp {^sg13g2_tie} $master]} {
       # a tie with one load moves beside it; otherwise a tie of its own
       # beside the far half of the loads
@@ -590,10 +617,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
   }
+  mend_electrical $::env(REPORTS_DIR)/eco_electrical_round_${round}_start.rpt
   repair_design_helper
-  set report $::env(REPORTS_DIR)/eco_electrical_round_${round}_repaired.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report
-  mend_electrical $report
   repair_timing_helper -setup
   repair_timing_helper -hold
   detailed_placement
