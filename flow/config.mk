@@ -132,3 +132,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ended its second round with 39 electrical misses, most on nets that round
 # had changed.
 export ECO_ROUNDS ?= 3
+# Up to two more while a round starts with a miss: run r16's last round
+# left -1.128 ns behind a buffer that it had put in itself.
+export ECO_MAX_ROUNDS ?= 5

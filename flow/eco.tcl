@@ -538,16 +538,14 @@ proc ::mend_electrical {report} {
 # pin, so that each gate sees about half the wire. Run r14 ended with one
 # such net (_021335_, 230.5 on Metal5 against 200, at a wire buffer's input
 # 290 um from its driver).
-proc ::mend_antennas {report} {
+proc ::antenna_pins {report} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set names [string map {\\ {}} [$inst getName]] $inst
   }
   set channel [open $report]
   set pins {}
-  set net_name ""
   while {[gets $channel line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
     if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name term]} {
       if {![dict exists $names $inst_name]} {
         error "eco antennas: no instance $inst_name in the block"
@@ -556,8 +554,12 @@ proc ::mend_antennas {report} {
     }
   }
   close $channel
+  return $pins
+}
+
+proc ::mend_antennas {report} {
   set mended 0
-  foreach iterm $pins {
+  foreach iterm [antenna_pins $report] {
     set net [$iterm getNet]
     if {[$net getSigType] in {CLOCK POWER GROUND}} {
       puts "eco antennas: [$net getName] left as it is (clock)"
@@ -594,12 +596,34 @@ antenna_rounds
 
 # A later round sees the first round's new buffers on extracted wires, where
 # the first could only estimate them. The diodes of the rounds' reroutes
-# are placed ahead of the last round, so that it times and mends them: in
-# run r14 they came after the last round and added 14 electrical misses
-# (49 at the end against 35 at the last round's start).
+# are placed ahead of the last planned round, so that it times and mends
+# them: in run r14 they came after the last round and added 14 electrical
+# misses (49 at the end against 35 at the last round's start). Rounds go
+# on past the planned ones, up to ECO_MAX_ROUNDS, while the round's start
+# misses setup or hold or names a net to mend: run r16's third and last
+# round put a sg13g2_buf_1 on a 286 fF fanout net (1.44 ns), and the stage
+# ended at -1.128 ns with no round left to see it. Repair takes no
+# sg13g2_buf_1 for the same reason.
+set_dont_use sg13g2_buf_1
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set limit  [expr {[info exists ::env(ECO_MAX_ROUNDS)] ? $::env(ECO_MAX_ROUNDS) : $rounds}]
+
+proc ::round_clean {report} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  foreach name [dict keys [electrical_nets $report]] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {CLOCK POWER GROUND} && ![$net isDoNotTouch]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 hold_clock_tree
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {$round <= $limit} {incr round} {
   if {$round == $rounds && $round > 1} {
     antenna_rounds
   }
@@ -607,6 +631,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     extract_both $round
   }
   report_round "round_${round}_start"
+  set report $::env(REPORTS_DIR)/eco_electrical_round_${round}_start.rpt
+  if {$round > $rounds && [round_clean $report]} {
+    puts "eco: round $round starts clean, no further round"
+    break
+  }
   set before [instance_states]
   global_route -start_incremental
   if {$round == 1} {
@@ -617,7 +646,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
   }
-  mend_electrical $::env(REPORTS_DIR)/eco_electrical_round_${round}_start.rpt
+  mend_electrical $report
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
@@ -627,18 +656,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_route {*}$::route_args
 }
 
+# The global router's incremental mode is opened only where a net is
+# mended. Run r16 opened and closed it here with nothing mended, and its
+# session then crashed in GlobalRouter::endIncremental after writing its
+# database and constraints; the rounds, which change nets each time, never
+# did.
 antenna_rounds
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_rounds.log
-set before [instance_states]
-global_route -start_incremental
-if {[mend_antennas $::env(REPORTS_DIR)/eco_antennas_rounds.log]} {
+if {[llength [antenna_pins $::env(REPORTS_DIR)/eco_antennas_rounds.log]]} {
+  set before [instance_states]
+  global_route -start_incremental
+  mend_antennas $::env(REPORTS_DIR)/eco_antennas_rounds.log
   detailed_placement
   unroute_changed $before
   global_route -end_incremental
   detailed_route {*}$::route_args
   antenna_rounds
-} else {
-  global_route -end_incremental
 }
 hold_clock_tree 0
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
