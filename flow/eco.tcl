@@ -297,11 +297,13 @@ proc ::clock_slew {} {
         set worst [expr {$slew * 1e-9}]
       }
     }
-    if {$driver eq "" || $worst <= $limit} continue
+    # a clock net over the fanout limit of 8 is split as well
+    set crowded [expr {[llength [real_loads $net]] > 8}]
+    if {$driver eq "" || ($worst <= $limit && !$crowded)} continue
     set master [[$driver getMaster] getName]
     set bigger [next_size $master]
     set worst_ns [format %.3f [expr {$worst * 1e9}]]
-    if {$bigger ne ""} {
+    if {$bigger ne "" && !$crowded} {
       puts "eco clock slew: [$driver getName] $master to [$bigger getName], $worst_ns ns at the slow corner"
       $driver swapMaster $bigger
       incr sized
@@ -309,9 +311,13 @@ proc ::clock_slew {} {
     }
     # a buffer at its largest size gets a copy beside it, fed from the same
     # net, which drives the far half of the loads on a clock net of its own
+    # the copy is one more load on the driver's own input net, which must
+    # stay within the fanout limit of 8: run r16's split of
+    # clkbuf_3_7_0_u_response_builder.g_gate[2] left its parent with 9
     set loads [net_loads $net]
     if {![regexp {^sg13g2_buf_} $master] || [llength $loads] < 2 ||
-        [[set input [[$driver findITerm A] getNet]] getNonDefaultRule] ne "NULL"} {
+        [[set input [[$driver findITerm A] getNet]] getNonDefaultRule] ne "NULL" ||
+        [llength [real_loads $input]] >= 8} {
       lappend kept "[$driver getName] ($master, $worst_ns ns)"
       continue
     }
@@ -445,6 +451,18 @@ proc ::split_loads {loads driver_xy} {
   return [list $low $high]
 }
 
+# The input pins of a net but antenna diodes, which sign-off does not
+# count as fanout
+proc ::real_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![regexp {^sg13g2_antenna} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # The input pins of a net, but for those of held cells, which can't be
 # moved to another net.
 proc ::net_loads {net} {
@@ -457,9 +475,27 @@ proc ::net_loads {net} {
   return $loads
 }
 
+# Memory outputs are held to 95% of their 64 fF at the slow corner: run
+# r16's stage put memory 8's A_DOUT[27] under 64 fF on its extraction, and
+# sign-off read 64.74 fF.
+proc ::memory_outputs {nets} {
+  set scene [sta::find_scene slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[[$pin net] capacitance $scene max] > 60.8e-15} {
+        dict lappend nets [[$iterm getNet] getName] capacitance
+      }
+    }
+  }
+  return $nets
+}
+
 proc ::mend_electrical {report} {
   set block [ord::get_db_block]
-  set nets  [electrical_nets $report]
+  set nets  [memory_outputs [electrical_nets $report]]
   set mended 0
   set left   {}
   dict for {name kinds} $nets {
@@ -613,7 +649,7 @@ proc ::round_clean {report} {
     return 0
   }
   set block [ord::get_db_block]
-  foreach name [dict keys [electrical_nets $report]] {
+  foreach name [dict keys [memory_outputs [electrical_nets $report]]] {
     set net [$block findNet $name]
     if {[$net getSigType] ni {CLOCK POWER GROUND} && ![$net isDoNotTouch]} {
       return 0
