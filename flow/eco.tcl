@@ -402,7 +402,11 @@ proc ::iterm_center {iterm} {
 set ::electrical_count 0
 proc ::buffer_loads {master source loads x y} {
   set block [ord::get_db_block]
+  # names stay unique over passes of the stage on one database
   set name  "eco_drive_[incr ::electrical_count]"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name "eco_drive_[incr ::electrical_count]"
+  }
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {$x / 480 * 480}] [expr {$y / 3780 * 3780}]
   $inst setPlacementStatus PLACED

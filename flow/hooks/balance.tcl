@@ -114,6 +114,11 @@ proc ::delay_branch {gate index} {
   set branch [$gated getNet]
   set name   "[$gate getName]_late_$index"
   regsub -all {[^A-Za-z0-9_]} $name _ name
+  # unique over passes of the ECO stage on one database
+  set base $name
+  for {set next 0} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr next} {
+    set name ${base}_$next
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set box    [$gate getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
