@@ -94,7 +94,9 @@ proc ::unroute_changed {before} {
 
 # The clock tree is held: in run r11 this repair buffered the trunk's NDR
 # nets and left 17 clock nets open after the reroute.
+set ::clock_held 0
 proc ::hold_clock_tree {{state 1}} {
+  set ::clock_held $state
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     $net setDoNotTouch $state
@@ -210,7 +212,12 @@ proc ::report_round {label} {
 
 # Each round of diodes is routed again, since rerouted nets can break the
 # rule once more.
+# The clock tree is let go for the diodes, which may fall on clock nets:
+# run r16's third pass stopped when a diode was to join a held clock net.
+# The trunk's cells stay in place.
 proc ::antenna_rounds {} {
+  set held $::clock_held
+  hold_clock_tree 0
   for {set round 0} {$round < 3} {incr round} {
     set before [instance_states]
     if {![repair_antennas -ratio_margin 20]} break
@@ -221,6 +228,7 @@ proc ::antenna_rounds {} {
   # timing round a tap's net (clk_trunk_4_10_net) went back to the router,
   # where only its diodes were free to move
   fix_trunk_cells
+  hold_clock_tree $held
 }
 
 # The tree's branches were balanced on the placement estimate. In run r13
