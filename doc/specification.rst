@@ -431,6 +431,17 @@ double width and spacing take 3.28 um each against a track pitch of
 2.28 um. With the rule on Metal5 alone the same tree routed with no
 overflow and 23.55% usage (23.53% without the rule).
 
+The rule does not survive the ECO stage on every trunk net. The routed
+database extracts whole, but in run r16 the detailed router, run again on
+the block, left trunk nets under the rule in pieces with no violation of
+its own, among them nets that no change touched: the root, the feed, four
+H-level nets and two tap nets after the first antenna rounds, and seven
+more tap nets in later rounds. The stage finds such nets on its
+extraction and routes them again without the rule, after which they stay
+whole. In run r16 18 of the 33 trunk nets kept the rule, and the clock
+met its insertion and skew limits (2.772 ns and 0.468 ns at the slow
+corner).
+
 Integrated clock gates (sg13g2_slgcp_1 behind clock_gate) sit at the head of
 each unit's subtree: one per lane, the reciprocal square root, the
 estimator, the response builder, each memory's read capture, each slot-writer

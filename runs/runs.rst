@@ -37,7 +37,18 @@ r13  d2d94ae      routed              -1.963    -257.0    -0.078     0         0
 r13  ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0    1.90        92,487
 r14  5f0a994      routed              -1.531    -211.1    -0.027     0         0    .           92,224
 r14  5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0    1.85        92,224
+r16  bcc8e45      ECO pass 1 on r14   -1.128    -55.2     +0.080     .         0    .           92,224
+r16  7797dd5      ECO pass 2, sign-   +0.050    0.0       +0.069     .         0    1.85        92,224
+                  off
+n14  279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
+                  route (stopped)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
+
+Run n14 (flow variant n14t) is a trial of the second revision from run
+r14's stitched netlist, with the core 3,210.72 um wide (48% of r14's
+final cell area); its WNS and hold come from the tree stage on the
+placement estimate, its overflow from global route, after which it was
+stopped to leave the cores to the full outline's ECO runs.
 
 2 Records
 =========
@@ -56,3 +67,4 @@ r14  5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0
 * r12_route.rst
 * r13_route.rst
 * r14_route.rst
+* r16_eco.rst

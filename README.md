@@ -8,17 +8,24 @@ block-Toeplitz system by a block Cholesky factor. The own-cell soft symbols
 leave on the east port toward the channel decoder. The block is one flat
 level, `geranium_jd`, with 14 SRAM macros.
 
-![Routed layout, run r14: macros blue, flip-flops orange, logic green, clock cells red](runs/r14_route.png)
+![Routed layout, run r16: macros blue, flip-flops orange, logic green, clock cells red](runs/r16_eco.png)
 
 ## Status
 
-Nothing is signed off. The block of record is run r14: the full outline
-(3,580.32 x 2,385.18 um) from synthesis to GDS with the ECO stage, built
-from commit 5f0a994 (gate branches of at most 300 registers, taps driving
-their gates, shared ties, the Metal5 trunk rule, three ECO rounds). Its
-sign-off run covered every check; drc takes over an hour and is reported
-in runs/r14_route.rst as far as it had run. Figures come from r14 unless a
-row says otherwise; runs/r14_route.rst records it.
+Nothing is signed off. The block of record is run r16: run r14's routed
+database (the full outline, 3,580.32 x 2,385.18 um, flow of commit
+5f0a994) taken through two passes of the ECO stage, the first with the
+stage of commit bcc8e45 and the second with that of commit 7797dd5
+(runs/r16_eco.rst). `make eco` at the head runs one pass of the later
+stage, which has not yet been run end to end from a clean build. Figures
+come from r16 unless a row says otherwise.
+
+r16's sign-off run (`signoff run ... -D variant=r16eco2`, every check)
+left two electrical pins open and no other item; its other FAIL lines were
+the pending rows of r14 under which nothing failed any more, now removed.
+Its drc and rtl checks had not finished when this status was written
+(drc passed on r13's layout in a run of its own, 67 minutes; rtl passed on
+r14).
 
 Closed:
 
@@ -27,63 +34,63 @@ Closed:
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
   (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
   the ports only), coverage, mutants (two survivors, listed below).
-- On r14 these sign-off checks pass: structure, placement, bench, equiv,
+- On r16 these sign-off checks pass: structure, placement, bench, equiv,
   crossings, coverage, corners, grid, constrained, exceptions, sdc,
-  macros, power, gatesim, mutants, ir and rtl (every register pairs; 3 of
-  41,418 compare points, in the reciprocal root, rest on 20,000 random
-  cycles, not a proof).
-- Setup passes in both modes at every corner (it missed by 0.051 ns in
-  r13): +0.0476 ns at the slow corner, within 1 ps of the ECO stage's
-  last slack (+0.048 ns).
-- Utilization is 43.04%, 43% in whole percent (r13: 43.57%): ties are
-  shared by location, 2,316 tie-high cells for 9,635 pins.
-- Clock tree: no gate clocks more than 300 registers, so no branch is more
-  than three levels below its gate, and taps drive their gates directly.
-  On the ECO stage's first extraction the latest register was at 2.757 ns
-  (r13: 3.434 ns on the same extraction). pclk reads 1.0 ns at the slow
-  corner now that the balance traces each gate to its port (r13: 3.584 ns).
-- Idle power: 3.30% of busy power (3.08 mW in the workload's idle window
-  against 93.2 mW), limit 15%. The core clock stops at a root gate when
-  no timeslot is in flight (Interface Specification, section 7).
+  macros, power, gatesim, mutants and ir. Antenna, parasitics,
+  slack, clocks, routing and lvs pass in every item but the stale pending
+  row of r14 that each still carried in that run.
+- Timing: setup +0.0499 ns at the slow corner and hold +0.0689 ns at the
+  fast corner, both modes and every corner passing, within 1 ps of the
+  ECO stage's last figures (+0.050 and +0.069 ns). r14's hold misses at
+  the rx_data ports are gone: the stage now reads the port budgets again
+  once the branches are balanced.
+- Clock tree (own check on sign-off's parasitics): clk insertion delay
+  2.772 ns at slow and 1.230 ns at fast (limit 3.0 ns), skew 0.468 and
+  0.243 ns (limit 0.6 ns), the earliest memory 0.166 ns ahead of the
+  register mean at slow (limit 0.25 ns); pclk 1.005 ns. Clock slew passes at the typical corner (r14:
+  158.92 ps on the SV request branch).
+- Routing: no open net, no antenna net. The ECO stage checks each of its
+  extractions for nets in pieces and routes such nets again; 18 of the 33
+  trunk nets keep the Metal5 rule (Design Specification, section 9.1).
+- Idle power: 3.29% of busy power (3.074 mW in the workload's idle window
+  against 93.357 mW), limit 15%.
+- Utilization 43.04%, 43% in whole percent.
 - Scan: the scan-shift simulation flushes every chain of the routed
   netlist, and the four-state reset simulation shows no unknown control
-  output after reset (both on r14).
-- drc passed on r13's layout (its own sign-off run, 67 minutes).
-- Global routing with no overflow and the Metal5 trunk rule, detailed
-  routing with no violation, the ECO stage and GDS.
+  output after reset. Each own check fails on its bad input.
 
 Open (each is a row of signoff/pending):
 
-- Trunk opens: the ECO's last antenna rounds put diodes on 8 trunk nets and
-  routed them again under the Metal5 rule, which left each in two pieces
-  (lvs, routing and parasitics fail on them; the routed database before the
-  ECO had them whole). The next run keeps diodes off the trunk nets.
-- Hold: -0.0086 ns at the fast corner at 3 endpoints from rx_data, whose
-  port budget follows the earliest register while the slot writer's
-  branch arrives 0.16 ns later.
-- Electrical: 15 slew, 14 capacitance and 4 fanout pins at the slow corner
-  (long nets behind weak gates, macro A_DOUT pins on long wires, repair's
-  load_slew buffers whose loads include antenna diodes), and one macro BIST
-  pin's slew at fast and typical.
-- Antenna: one net at a ratio of 230.5 on Metal5 (limit 200).
-- Clock slew: 158.92 ps at the typical corner at 3 pins of the sequencer's
-  SV request branch (limit 150 ps).
-- Clock insertion delay is not measured on sign-off's parasitics while 8
-  trunk nets are open; check_clocks fails rather than time a clock net
-  with partial parasitics.
+- Electrical, two pins: memory 8's A_DOUT[27] at 64.74 fF at the slow
+  corner (limit 64; the ECO stage's extraction read it under 64), and a
+  fanout of 9 at clkbuf_0_u_response_builder.g_gate[2].u_clock_gate.gclk
+  (limit 8), which the stage's own clock-slew split caused. The stage now
+  holds memory outputs to 95% of their limit and splits such a clock net.
+  A third pass with these changes (on r16's result) mended 5 memory
+  outputs and the clock net, and stopped in its last antenna rounds when
+  a diode was to join a held clock net; the stage now lets the clock tree
+  go for its antenna rounds, and that pass is the next run.
+
+Not done, and not a row of signoff/pending:
+
 - Two mutants survive that no test at the ports can see: the sequencer's
   issue_q_valid, which is never reset, and bit 57 of the estimator's
   reconstruction store (a zero-extension bit that nothing reads, outside
-  every layout of the Design Specification, section 5.2).
+  every layout of the Design Specification, section 5.2). A probe that
+  hashed every output port and every memory write over the 12 bench runs
+  and a 13-slot sweep of 1 to 24 codes found both mutants equal to the
+  design at the ports; it is not part of the bench.
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- The hand-off views have not been written from r14, and runs/signoff.csv
-  still holds r09's figures; `signoff run --record` follows the closing
-  run.
-- The second revision is not built. Its scripts are in place, and its plan
-  was reviewed (design review N1 to N9): the strip now comes from the east
-  zone alone.
+- The hand-off views have not been written from r16, and runs/signoff.csv
+  still holds r09's figures: r16's sign-off run writes it (--record) when
+  it ends, which it had not at this commit.
+- The second revision is not signed off. A trial from r14's netlist
+  (strip 369.60 um, core 3,210.72 um wide) placed, built its clock tree
+  (latest branch 2.37 ns on the placement estimate) and global-routed with
+  no overflow (26.21% usage) before it was stopped; its width is frozen
+  only from a signed-off full outline.
 - A further change is ready on branch unit-stop and not landed: the core
   clock stops at the unit gates instead of a root gate, which takes one
   clock gate off every clock path. Its RTL passes the bench, and its
@@ -109,19 +116,26 @@ for the gate branches) and their reasons:
 ## ECO
 
 Repair left after routing runs as `make eco` (flow/eco.tcl) on a copy of
-the routed database in a variant of its own. Antenna diodes come first.
-Each of three rounds then times the block on parasitics extracted with the
-kit's OpenRCX rules and sign-off's via resistances in a process of its own
-(flow/extract.tcl), with the capacitance scaled per corner as sign-off
-scales it (1.12 slow, 0.88 fast). The first round delays, on that
-extraction, each clock gate branch more than 0.2 ns ahead of the latest of
-its clock. Each round repairs slew, capacitance, setup
-and hold by adding, moving and resizing cells with the clock tree held,
-removes the wires of every touched net and routes them again. Antenna
-rounds, fill, the flow's final report and GDS follow. The stage fails if a
-net is left without wires, but not if a net is left in pieces (run r14,
-section Status). Runs r11 to r14 record it; on r13 its last slack lay
-within 1 ps of sign-off's.
+the routed database in a variant of its own. Every cell on a trunk net
+(the nets with the Metal5 rule) is held in place for the whole stage.
+Antenna diodes come first. Each round then times the block on parasitics
+extracted with the kit's OpenRCX rules and sign-off's via resistances in
+a process of its own (flow/extract.tcl), with the capacitance scaled per
+corner as sign-off scales it (1.12 slow, 0.88 fast). Each extraction is
+checked for nets in pieces (flow/spef_opens.py, with its bad case in CI),
+and an open net is routed again without the trunk rule; the stage stops if
+a net opens a second time. The first round delays, on that extraction,
+each clock gate branch more than 0.2 ns ahead of the latest of its clock
+by buffers below its gate, sizes up or splits clock drivers over 170 ps at
+the slow corner, and reads the port budgets again from the balanced tree.
+Each round mends at their drivers the slew, capacitance and fanout misses
+of its start report, repairs slew, capacitance, setup and hold by adding,
+moving and resizing cells with the clock tree held (sg13g2_buf_1 not
+used), removes the wires of every touched net and routes them again.
+Three rounds are planned, with the diodes of the reroutes placed ahead of
+the third; up to two more follow while a round starts with a miss. A net
+still over an antenna ratio gets a buffer halfway to its failing pin.
+Fill, the flow's final report and GDS follow. Runs r11 to r16 record it.
 
 ## Targets
 
@@ -131,21 +145,23 @@ in the following table. Each figure names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r14 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.048 ns | r14 sign-off |
-| Hold, every corner | WNS >= 0 | -0.0086 ns at fast, 3 endpoints from rx_data | r14 sign-off |
-| APB clock | 20 ns | no failing pclk path | r14 sign-off |
-| Electrical, every corner | no pin over its limit | 15 slew, 14 capacitance, 4 fanout (slow) | r14 sign-off |
-| Clock slew, typical | at most 150 ps | 158.92 ps at 3 pins | r14 sign-off |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | r14 |
-| Clock insertion delay | at most 3.0 ns | not measured (8 trunk nets open); 2.757 ns on the ECO's first extraction | r14 |
-| Clock skew | at most 0.6 ns | not measured (8 trunk nets open) | r14 |
-| Macro clock advance | at most 0.25 ns | not measured (8 trunk nets open) | r14 |
-| Idle power | at most 15% of busy | 3.30% (3.08 of 93.2 mW) | r14 |
-| Static IR drop | at most 2% per rail | passes | r14 sign-off |
-| Utilization | 43% in whole percent | 43.04% | r14 |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.0499 ns | r16 sign-off |
+| Hold, every corner | WNS >= 0 | +0.0689 ns (fast) | r16 sign-off |
+| APB clock | 20 ns | no failing pclk path | r16 sign-off |
+| Electrical, every corner | no pin over its limit | 1 capacitance pin (64.74 fF against 64), 1 clock fanout pin (9 against 8) | r16 sign-off |
+| Clock slew, typical | at most 150 ps | passes | r16 sign-off |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | r16 |
+| Clock insertion delay | at most 3.0 ns | 2.772 ns slow, 1.230 ns fast | r16, own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.243 ns fast | r16, own check |
+| Macro clock advance | at most 0.25 ns | 0.166 ns | r16, own check |
+| Idle power | at most 15% of busy | 3.29% (3.074 of 93.357 mW) | r16 |
+| Static IR drop | at most 2% per rail | passes | r16 sign-off |
+| Antenna, opens, lvs | none | none | r16 sign-off |
+| DRC | none | not finished on r16; passes on r13 | r13 sign-off |
+| Utilization | 43% in whole percent | 43.04% | r16 |
 | Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
-| Logic cells | planned 93,000, bar 186,000 | 92,224 | r14 sign-off |
-| Second revision | 48% utilization | scripts only | . |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | r16 sign-off |
+| Second revision | 48% utilization | trial to global route, not signed off | n14t trial |
 
 ## Documents
 
@@ -177,7 +193,7 @@ project's sign-off.
 | `make` | all of that and the hand-off views in build/views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make narrow FULL=V` | the second revision from the full outline's variant V (not yet run) |
+| `make narrow FULL=V` | the second revision from the full outline's variant V (run to global route only) |
 | `make pin-order FULL=V` | east pin order of both revisions side by side, and its `-bad` twin |
 
 The own checks are `check-clocks`, `utilization`, `idle-power`,
