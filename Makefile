@@ -273,7 +273,7 @@ NARROW_TARGET   = 48
 NARROW_SOURCES  = signoff/power_sources_narrow.toml
 NARROW_SIGNOFF  = build/signoff/geranium_jd_narrow
 
-.PHONY: narrow narrow-place narrow-sources narrow-signoff check-floorplan-narrow pin-order pin-order-bad
+.PHONY: narrow narrow-place narrow-sources narrow-signoff check-floorplan-narrow pin-order pin-order-bad pin-table
 
 # core width from the full outline's final cells, diodes and macros
 $(NARROW_WORK)/core_width.txt: $(FULL_SIGNED)/6_final.odb
@@ -327,6 +327,13 @@ pin-order-bad:
 	fi
 	grep FAIL $(STACHECKS)/bad/pin_order.txt
 	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/pin_order.txt || { echo "missing: $$line"; exit 1; }; done < $(PIN_CASE)/expected.txt
+
+# Outline and pin table of both revisions for the integration notes,
+# generated from each revision's final layout.
+PIN_TABLE_LAYOUTS ?= geranium_jd=$(FULL_SIGNED)/6_final.def geranium_jd_narrow=$(NARROW_SIGNED)/6_final.def
+
+pin-table:
+	python3 scripts/pin_table.py --out doc/pin_table.rst $(PIN_TABLE_LAYOUTS)
 
 # The narrow sign-off, then every own check on the narrow results, each in
 # folders of its own so that the full outline's stay.

@@ -9,64 +9,159 @@ Geranium-JD Integration Notes
 1 Block
 =======
 
-Geranium-JD is delivered as one hard block, ``geranium_jd``, with its ports
-as in the Geranium-JD Interface Specification, section 2. The chip carries
-three instances, one per carrier, and each instance is independent: the
-instances share no signal and no clock gate.
+Geranium-JD is delivered as one hard block in two revisions with the same
+ports, logic and scan chains:
 
-2 Clocks and resets
+- ``geranium_jd``, the full outline, 3,600.48 x 2,407.86 um (die), core at
+  43% utilization;
+- ``geranium_jd_narrow``, the second revision, with a strip taken off the
+  east edge so that the core is at 48% (Design Specification, section 11).
+
+The ports are those of the Geranium-JD Interface Specification, section 2.
+The chip carries three instances, one per carrier, and each instance is
+independent: the instances share no signal and no clock gate.
+
+Each figure below names the run it comes from. A figure that rests on an
+abstract, a typical-only model or the placement estimate says so. The
+second revision has not been built to a signed-off layout, and its column
+is empty until it is (README, status).
+
+2 Outline and pins
+==================
+
+The slot port sits on the west edge and the symbol port on the east edge,
+both within the middle band of the edge. The north edge carries the APB
+port, the clocks, the resets and the scan ports; the south edge carries no
+pin. Signal pins are on Metal3 (west, east) and Metal4 (north).
+
+The second revision keeps every west and north pin at the same coordinates,
+layer and shape, and the east pins in the same order and at the same y on
+the new east edge, so the channel decoder's interleaver can take the freed
+strip on the east side. The project's own check (``make pin-order``)
+compares the two revisions' final layouts and writes their east pins side
+by side (name, edge, order, position).
+
+The pin table of each revision is generated from its final layout by
+``make pin-table`` (scripts/pin_table.py):
+
+.. include:: pin_table.rst
+
+3 Clocks and resets
 ===================
 
 ``clk`` (120 MHz) and ``pclk`` (50 MHz) enter on the north edge and are
-asynchronous to each other. The block's tree is built for an insertion delay
-of at most 3.0 ns and a skew of at most 0.6 ns, matching the neighboring
-blocks. ``rst_n`` and ``presetn`` may be
-asserted asynchronously and for at least 80 ns each. The block releases
-them through its own synchronizers.
+asynchronous to each other. The chip balances its own tree to the block's
+insertion delay, measured from the clock pin to the registers' and
+memories' clock pins on sign-off's parasitics (own check
+scripts/check_clocks.py, each corner in a session of its own):
 
-The block stops its own core clock when no timeslot is in flight, at a gate
-at the root of its tree (Interface Specification, section 7). Nothing outside
-the block acts on the stop: ``rx_ready`` and the APB latency are unchanged,
-and the first chip of a timeslot is accepted in the cycle it is offered.
-``clk`` itself must keep running while the block may be accessed over APB,
-since the bridge's core side and the register file run on it. When the
-clock restarts, the clock power of the stopped units returns within one
-cycle. On the three instances of a chip this step is at most the
-difference between busy and idle power of each instance (about 80 mW per
-instance in run r12), and the chip's supply must allow for it, since the
-block's IR budget covers static drop only. ``rx_valid`` must be driven to
-a level at all times, reset included.
+.. list-table::
+   :header-rows: 1
 
-3 Pins and edges
-================
+   * - Clock, corner
+     - Insertion delay, full outline (run r16)
+     - Skew, full outline (run r16)
+     - Second revision
+   * - ``clk``, slow (1.08 V, 125 C)
+     - 2.772 ns
+     - 0.468 ns
+     - not built
+   * - ``clk``, fast (1.32 V, -40 C)
+     - 1.230 ns
+     - 0.243 ns
+     - not built
+   * - ``pclk``, slow
+     - 1.005 ns
+     - 0.114 ns
+     - not built
+   * - ``pclk``, fast
+     - 0.440 ns
+     - 0.058 ns
+     - not built
 
-The slot port sits on the west edge and the symbol port on the east edge,
-both within the middle band of the edge. Every north pin lies west of
-x = 1,404 um from the core's west edge, and the south edge carries no pin.
-The second revision keeps the west and north pins at the same coordinates
-and the east pins in the same order, so the channel decoder's interleaver
-can take the freed strip on the east side.
+The insertion delay is the mean arrival at the registers; the block's
+limits are 3.0 ns insertion and 0.6 ns skew at each corner, and no memory
+is clocked more than 0.25 ns ahead of the registers' mean (run r16: the
+earliest memory 0.169 ns ahead at slow, 0.091 ns at fast). Scan mode has
+the same tree and the same figures.
 
-4 Power
+``rst_n`` and ``presetn`` may be asserted asynchronously, for at least
+80 ns (4 cycles of ``pclk``) each, and are released through two-stage
+synchronizers (Interface Specification, section 6). The core leaves reset
+at the second rising edge of ``clk`` after ``rst_n`` rises. Both must be
+held low at power-up until both clocks run.
+
+4 Idle behaviour and wake
+=========================
+
+The block stops its own core clock 17 edges after the last active cycle,
+at a gate at the root of its tree (Interface Specification, section 7).
+Nothing outside the block acts on the stop or the wake:
+
+- ``rx_ready`` follows its rule whether the clock runs or not, and the
+  first chip of a timeslot (``rx_first``) is accepted in the cycle it is
+  offered; its write reaches the memories at the first edge of the
+  restarted clock.
+- An APB access is served at any time with the latency of the Interface
+  Specification, section 5.1, since the bridge's core side and the register
+  file stay on ``clk``. ``clk`` itself must therefore keep running while
+  the block may be accessed.
+- A core reset while the clock is stopped resets every register; an APB
+  reset acts on the APB side only and leaves the core clock stopped.
+- ``rx_valid`` must be driven to a level at all times, reset included.
+
+When the clock restarts, the clock power of the stopped units returns
+within one cycle. On the three instances of a chip this step is at most
+the difference between busy and idle power of each instance (section 5),
+and the chip's supply must allow for it, since the block's IR budget
+covers static drop only.
+
+5 Power
 =======
 
-The block's supply pins are its TopMetal1 straps, running north-south. The
-chip grid must cross them with TopMetal2 straps, which the block assumes to
-be 150 um apart. The block draws nothing on TopMetal2. The static IR-drop
-budget of the block is 2% of the supply on each rail, measured from the
-crossings of the chip straps with the block straps, so the chip grid above
-the block must stay within the chip's own share of the drop.
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps
+north-south. The block's supply pins (VDD, VSS) are its TopMetal1 straps;
+the block draws nothing on TopMetal2. The chip grid must cross them with
+TopMetal2 straps running east-west, each rail's 150 um apart and VSS 75 um
+north of VDD; the feed points are the crossings, listed for sign-off in
+signoff/power_sources.toml (full outline: 736 VDD and 705 VSS points) and
+generated again for the second revision from its own grid
+(``make narrow-sources``).
 
-5 Test
+The static IR-drop budget of the block is 2% of the supply on each rail,
+measured from those feed points with ideal supplies there, so the chip grid
+above the block must stay within the chip's own share of the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (typical corner, workload of the bench)
+     - Full outline (run r16)
+     - Second revision
+   * - Busy power (three timeslots, every lane working)
+     - 93.4 mW
+     - not built
+   * - Idle power (clock stopped), share of busy
+     - 3.09 mW, 3.31%
+     - not built
+   * - Static IR drop, worst, VDD and VSS (sign-off ir)
+     - 1.05 mV (0.09%) and 0.95 mV (0.08%)
+     - not built
+
+6 Test
 ======
 
-Scan uses ``test_mode`` and ``scan_en``, both held at 0 in operation. In scan
-shift (25 MHz on both clocks) eight chains run on ``clk`` (``scan_in[7:0]``
-to ``scan_out[7:0]``) and one on ``pclk`` (``scan_in[8]`` to
-``scan_out[8]``). ``test_mode`` bypasses both reset synchronizers, so the
-tester drives every flip-flop's reset through ``rst_n`` and ``presetn``.
+Scan uses ``test_mode`` and ``scan_en``, both held at 0 in operation. In
+scan shift (25 MHz on both clocks) eight chains run on ``clk``
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``pclk``
+(``scan_in[8]`` to ``scan_out[8]``), stitched by location to lengths
+within 10% (Design Specification, section 9.3). ``test_mode`` bypasses both
+reset synchronizers, so the tester drives every flip-flop's reset through
+``rst_n`` and ``presetn``. With ``scan_en`` high the root clock gate and
+every unit gate are open. The second revision keeps the chains, their
+order and their stitching.
 
-6 Views
+7 Views
 =======
 
 The hand-off views are written by ``make views`` into build/views from the
@@ -76,7 +171,8 @@ signed-off database, as listed in the following table.
 File                   Contents
 =====================  =====================================================
 geranium_jd.gds        layout, with the SRAM cells merged
-geranium_jd.lef        abstract with pins and obstructions
+geranium_jd.lef        abstract with pins and obstructions, Metal1 to
+                       TopMetal1, nothing on TopMetal2
 geranium_jd_slow.lib   timing model, slow corner, written with only that
                        corner loaded, without the SDC's driving cell
 geranium_jd_typ.lib    timing model, typical corner
@@ -89,5 +185,5 @@ geranium_jd_shift.sdc  scan shift constraints, written in the same way
 east_pins.txt          east pins from south to north, for the second revision
 =====================  =====================================================
 
-The views of runs record r09 were written by these commands from a block
-that does not pass sign-off, and serve integration trials only.
+The views of the full outline in this tree's README status name the run
+they were written from; views of the second revision follow its sign-off.

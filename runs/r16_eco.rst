@@ -157,25 +157,78 @@ clock pin its parasitics (r14's open trunk nets stopped it). Each bad
 case failed on r16 as it must: the tree with four delay cells ahead of a
 memory's clock pin (check_clocks), the swapped windows (idle power, 3037%).
 
-6 Results
+6 Third pass and sign-off
+=========================
+
+A third pass (flow variant r16eco3, stage of commit 91b43e6, 6 threads,
+ECO_ROUNDS=1 and ECO_MAX_ROUNDS=3) ran on the second pass's routed
+database::
+
+    pass 3, from pass 2's 5_route.odb
+      cells held              61 cells on 18 trunk nets
+      round 1 start           setup +0.050, hold +0.069
+      clock slew              clkbuf_0_...g_gate[2].u_clock_gate.gclk
+                              (9 loads) split, 5 loads to eco_drive_42
+      memory outputs          5 nets over 60.8 fF at slow buffered at the
+                              pin (memories 5, 8 twice, 10, 11)
+      opens                   clk_trunk_4_2_net, routed again
+      round 2 start           setup +0.064, hold +0.075; memory 9's
+                              raw[55] buffered
+      round 3 start           setup -0.032, hold +0.075 (the last round
+                              ECO_MAX_ROUNDS allowed)
+      end                     setup +0.054, hold +0.074, 0 open nets,
+                              17 trunk nets under the rule
+    time                      64 min with rows, final report and GDS
+
+``signoff run signoff/geranium_jd.toml -D variant=r16eco3 -j 6 --record``,
+every check, with the pending row for the two electrical pins of pass 2::
+
+    PASS  lock, design, size, structure, bench, equiv, crossings, antenna,
+          coverage, placement, grid, parasitics, slack, corners, macros,
+          exceptions, constrained, clocks, sdc, routing, power, gatesim,
+          lvs, ir, mutants, rtl, drc, goals
+    FAIL  electrical  19 of 20 items: nothing fails under the pending row
+                      geranium_jd:electrical: remove the row
+    figures: setup_slack_ns=0.054156 hold_slack_ns=0.074194
+             power_mw=101.64 cell_area_um2=1.8559e+06
+    SIGNOFF FAIL geranium_jd (not signed off): 28 passed; failed:
+          electrical
+
+Every item of every check passed; the verdict fails only on the pending
+row, which is removed with this record. runs/signoff.csv holds this run's
+figures. Own checks on pass 3, on sign-off's parasitics::
+
+    check_clocks  clk slow: insertion 2.772 ns, skew 0.468 ns, earliest
+                  memory 0.169 ns ahead; fast: 1.230, 0.243, 0.091 ns;
+                  pclk slow 1.005 ns: PASS
+    utilization   43.04%: PASS
+    idle/busy     3.31%: 3.087 mW against 93.374 mW: PASS
+    scan_shift, reset_sim: PASS
+    each -bad case: FAIL, as it must
+
+IR drop at the workload's power (101.6 mW): VDD 1.05 mV (0.09%), VSS
+0.95 mV (0.08%).
+
+7 Results
 =========
 
-============================  ===========  ===========  ===========
-Figure                        Target       r14          r16
-============================  ===========  ===========  ===========
-setup WNS, func slow          0 ns         +0.048 ns    +0.050 ns
-hold WNS, fast                0 ns         -0.009 ns    +0.069 ns
-electrical pins               0            33           2
-clock slew, typical           150 ps       158.92 ps    passes
-antenna nets                  0            1            0
-trunk nets open               0            8            0
-utilization                   43%          43.04%       43.04%
-idle power over busy          15%          3.30%        3.29%
-clk insertion, slow           3.0 ns       open nets    2.772 ns
-clk skew, slow                0.6 ns       open nets    0.468 ns
-============================  ===========  ===========  ===========
+============================  ===========  ===========  ===========  ===========
+Figure                        Target       r14          r16 pass 2   r16 pass 3
+============================  ===========  ===========  ===========  ===========
+setup WNS, func slow          0 ns         +0.048 ns    +0.050 ns    +0.054 ns
+hold WNS, fast                0 ns         -0.009 ns    +0.069 ns    +0.074 ns
+electrical pins               0            33           2            0
+clock slew, typical           150 ps       158.92 ps    passes       passes
+antenna nets                  0            1            0            0
+trunk nets open               0            8            0            0
+drc                           none         not run      not run      none
+utilization                   43%          43.04%       43.04%       43.04%
+idle power over busy          15%          3.30%        3.29%        3.31%
+clk insertion, slow           3.0 ns       open nets    2.772 ns     2.772 ns
+clk skew, slow                0.6 ns       open nets    0.468 ns     0.468 ns
+============================  ===========  ===========  ===========  ===========
 
 r14's insertion delay and skew were not measured on sign-off's
-parasitics, since 8 trunk nets were open. The sign-off run was started
-with --record; runs/signoff.csv is written when it ends, which it had not
-at this record.
+parasitics, since 8 trunk nets were open. Pass 3 is a database reached by
+three passes of two versions of the stage on r14's routing; `make eco`
+at the head runs one pass from a clean build, which is recorded apart.

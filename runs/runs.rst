@@ -40,6 +40,8 @@ r14  5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0
 r16  bcc8e45      ECO pass 1 on r14   -1.128    -55.2     +0.080     .         0    .           92,224
 r16  7797dd5      ECO pass 2, sign-   +0.050    0.0       +0.069     .         0    1.85        92,224
                   off
+r16  91b43e6      ECO pass 3, sign-   +0.054    0.0       +0.074     .         0    1.86        92,224
+                  off (all pass)
 n14  279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
                   route (stopped)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======

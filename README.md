@@ -8,24 +8,23 @@ block-Toeplitz system by a block Cholesky factor. The own-cell soft symbols
 leave on the east port toward the channel decoder. The block is one flat
 level, `geranium_jd`, with 14 SRAM macros.
 
-![Routed layout, run r16: macros blue, flip-flops orange, logic green, clock cells red](runs/r16_eco.png)
+![Routed layout, run r16 (pass 2): macros blue, flip-flops orange, logic green, clock cells red](runs/r16_eco.png)
 
 ## Status
 
-Nothing is signed off. The block of record is run r16: run r14's routed
-database (the full outline, 3,580.32 x 2,385.18 um, flow of commit
-5f0a994) taken through two passes of the ECO stage, the first with the
-stage of commit bcc8e45 and the second with that of commit 7797dd5
-(runs/r16_eco.rst). `make eco` at the head runs one pass of the later
-stage, which has not yet been run end to end from a clean build. Figures
-come from r16 unless a row says otherwise.
+Nothing is signed off yet. The block of record is run r16, pass 3: run
+r14's routed database (the full outline, 3,580.32 x 2,385.18 um core,
+flow of commit 5f0a994) taken through three passes of the ECO stage, with
+the stage of commits bcc8e45, 7797dd5 and 91b43e6 (runs/r16_eco.rst).
+`make eco` at the head runs one pass of the last stage; a clean build with
+it is not yet recorded. Figures come from r16 pass 3 unless a row says
+otherwise.
 
-r16's sign-off run (`signoff run ... -D variant=r16eco2`, every check)
-left two electrical pins open and no other item; its other FAIL lines were
-the pending rows of r14 under which nothing failed any more, now removed.
-Its drc and rtl checks had not finished when this status was written
-(drc passed on r13's layout in a run of its own, 67 minutes; rtl passed on
-r14).
+r16 pass 3's sign-off run (`signoff run ... -D variant=r16eco3 --record`,
+every check) passed every item of every check, drc and rtl included. Its
+verdict was SIGNOFF FAIL only because the pending row for pass 2's two
+electrical pins still stood with nothing under it; the row is removed, and
+signoff/pending is empty. runs/signoff.csv holds that run's figures.
 
 Closed:
 
@@ -34,42 +33,39 @@ Closed:
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
   (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
   the ports only), coverage, mutants (two survivors, listed below).
-- On r16 these sign-off checks pass: structure, placement, bench, equiv,
-  crossings, coverage, corners, grid, constrained, exceptions, sdc,
-  macros, power, gatesim, mutants and ir. Antenna, parasitics,
-  slack, clocks, routing and lvs pass in every item but the stale pending
-  row of r14 that each still carried in that run.
-- Timing: setup +0.0499 ns at the slow corner and hold +0.0689 ns at the
-  fast corner, both modes and every corner passing, within 1 ps of the
-  ECO stage's last figures (+0.050 and +0.069 ns). r14's hold misses at
-  the rx_data ports are gone: the stage now reads the port budgets again
-  once the branches are balanced.
+- On r16 pass 3 every sign-off check passes: lock, design, size,
+  structure, bench, equiv, crossings, antenna, coverage, placement, grid,
+  parasitics, electrical (every item), slack, corners, macros, exceptions,
+  constrained, clocks, sdc, routing, power, gatesim, lvs, ir, mutants,
+  rtl, drc and goals.
+- Timing: setup +0.054 ns at the slow corner and hold +0.074 ns at the
+  fast corner, both modes and every corner passing, equal to the ECO
+  stage's last figures.
 - Clock tree (own check on sign-off's parasitics): clk insertion delay
   2.772 ns at slow and 1.230 ns at fast (limit 3.0 ns), skew 0.468 and
-  0.243 ns (limit 0.6 ns), the earliest memory 0.166 ns ahead of the
-  register mean at slow (limit 0.25 ns); pclk 1.005 ns. Clock slew passes at the typical corner (r14:
-  158.92 ps on the SV request branch).
-- Routing: no open net, no antenna net. The ECO stage checks each of its
-  extractions for nets in pieces and routes such nets again; 18 of the 33
-  trunk nets keep the Metal5 rule (Design Specification, section 9.1).
-- Idle power: 3.29% of busy power (3.074 mW in the workload's idle window
-  against 93.357 mW), limit 15%.
+  0.243 ns (limit 0.6 ns), the earliest memory 0.169 ns ahead of the
+  register mean at slow (limit 0.25 ns); pclk 1.005 ns. Clock slew passes
+  at the typical corner.
+- Routing: no open net, no antenna net, drc clean. The ECO stage checks
+  each of its extractions for nets in pieces and routes such nets again;
+  17 of the 33 trunk nets keep the Metal5 rule (Design Specification,
+  section 9.1).
+- Idle power: 3.31% of busy power (3.087 mW in the workload's idle window
+  against 93.374 mW), limit 15%.
 - Utilization 43.04%, 43% in whole percent.
+- Static IR drop 0.09% on VDD and 0.08% on VSS (limit 2%).
 - Scan: the scan-shift simulation flushes every chain of the routed
   netlist, and the four-state reset simulation shows no unknown control
   output after reset. Each own check fails on its bad input.
+- Hand-off views of r16 pass 3 (`make views` with its database and
+  sign-off folder): GDS, LEF, Liberty at three corners each written
+  alone, netlist, SPEF, SDC of both modes, east pin order. The pin table
+  of doc/integration.rst is generated from its final layout.
 
-Open (each is a row of signoff/pending):
+Open:
 
-- Electrical, two pins: memory 8's A_DOUT[27] at 64.74 fF at the slow
-  corner (limit 64; the ECO stage's extraction read it under 64), and a
-  fanout of 9 at clkbuf_0_u_response_builder.g_gate[2].u_clock_gate.gclk
-  (limit 8), which the stage's own clock-slew split caused. The stage now
-  holds memory outputs to 95% of their limit and splits such a clock net.
-  A third pass with these changes (on r16's result) mended 5 memory
-  outputs and the clock net, and stopped in its last antenna rounds when
-  a diode was to join a held clock net; the stage now lets the clock tree
-  go for its antenna rounds, and that pass is the next run.
+- Issue 9's bar is `make signoff` from a clean checkout; r16 pass 3 was
+  reached by three passes on a routed database, not by one clean build.
 
 Not done, and not a row of signoff/pending:
 
@@ -83,9 +79,6 @@ Not done, and not a row of signoff/pending:
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- The hand-off views have not been written from r16, and runs/signoff.csv
-  still holds r09's figures: r16's sign-off run writes it (--record) when
-  it ends, which it had not at this commit.
 - The second revision is not signed off. A trial from r14's netlist
   (strip 369.60 um, core 3,210.72 um wide) placed, built its clock tree
   (latest branch 2.37 ns on the placement estimate) and global-routed with
@@ -145,22 +138,22 @@ in the following table. Each figure names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r14 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.0499 ns | r16 sign-off |
-| Hold, every corner | WNS >= 0 | +0.0689 ns (fast) | r16 sign-off |
-| APB clock | 20 ns | no failing pclk path | r16 sign-off |
-| Electrical, every corner | no pin over its limit | 1 capacitance pin (64.74 fF against 64), 1 clock fanout pin (9 against 8) | r16 sign-off |
-| Clock slew, typical | at most 150 ps | passes | r16 sign-off |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | r16 |
-| Clock insertion delay | at most 3.0 ns | 2.772 ns slow, 1.230 ns fast | r16, own check on sign-off's SPEF |
-| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.243 ns fast | r16, own check |
-| Macro clock advance | at most 0.25 ns | 0.166 ns | r16, own check |
-| Idle power | at most 15% of busy | 3.29% (3.074 of 93.357 mW) | r16 |
-| Static IR drop | at most 2% per rail | passes | r16 sign-off |
-| Antenna, opens, lvs | none | none | r16 sign-off |
-| DRC | none | not finished on r16; passes on r13 | r13 sign-off |
-| Utilization | 43% in whole percent | 43.04% | r16 |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.054 ns | r16 pass 3 sign-off |
+| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | r16 pass 3 sign-off |
+| APB clock | 20 ns | no failing pclk path | r16 pass 3 sign-off |
+| Electrical, every corner | no pin over its limit | none | r16 pass 3 sign-off |
+| Clock slew, typical | at most 150 ps | passes | r16 pass 3 sign-off |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | r16 pass 3 |
+| Clock insertion delay | at most 3.0 ns | 2.772 ns slow, 1.230 ns fast | r16 pass 3, own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.243 ns fast | r16 pass 3, own check |
+| Macro clock advance | at most 0.25 ns | 0.169 ns | r16 pass 3, own check |
+| Idle power | at most 15% of busy | 3.31% (3.087 of 93.374 mW) | r16 pass 3 |
+| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | r16 pass 3 sign-off |
+| Antenna, opens, lvs | none | none | r16 pass 3 sign-off |
+| DRC | none | none | r16 pass 3 sign-off |
+| Utilization | 43% in whole percent | 43.04% | r16 pass 3 |
 | Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
-| Logic cells | planned 93,000, bar 186,000 | 92,224 | r16 sign-off |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | r16 pass 3 sign-off |
 | Second revision | 48% utilization | trial to global route, not signed off | n14t trial |
 
 ## Documents
@@ -193,7 +186,8 @@ project's sign-off.
 | `make` | all of that and the hand-off views in build/views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make narrow FULL=V` | the second revision from the full outline's variant V (run to global route only) |
+| `make narrow FULL=V` | the second revision from the full outline's variant V |
+| `make pin-table` | the pin table of both revisions for doc/integration.rst |
 | `make pin-order FULL=V` | east pin order of both revisions side by side, and its `-bad` twin |
 
 The own checks are `check-clocks`, `utilization`, `idle-power`,
