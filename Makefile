@@ -22,8 +22,18 @@ export TMPDIR = /tmp
 
 all: views
 
+# With SYNTH_NETLIST_FILES (the second revision) the flow copies the netlist
+# with its old date and writes no canonical RTLIL, which every later stage
+# then takes as out of date: run n16t ran synthesis to placement again for
+# each stage. An empty RTLIL stands in, and the files are dated in the
+# order of their rules.
+SYNTH_FILES = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
+
 synth:
 	$(ORFS) synth
+ifneq ($(SYNTH_NETLIST_FILES),)
+	touch $(addprefix $(RESULTS)/,$(SYNTH_FILES))
+endif
 
 floorplan: synth
 	$(ORFS) floorplan
