@@ -610,15 +610,25 @@ for capture registers only.
 ==================
 
 The second revision keeps the frozen netlist and removes a strip from the
-east edge so that utilization is 48%. With unchanged cell area and height
-the core is (1.855 + 1.820) / 0.48 / 2,385.18 = 3,209.9 um wide. The
-width is taken again from the full outline's final area (standard cells,
-diodes and macros, as the utilization is measured) by
-scripts/narrow_outline.py and rounded up to the site grid, so that the
-revision stays at or below 48%: on the area of run r12 (3.691 mm2) it is
-3,224.16 um, a strip of 356.16 um. The strip comes from the east zone
-alone, which narrows from 632.82 to 276.66 um, so every macro column and
-supply strap west of it stays where it is. Moving the SV strips with the
+east edge so that utilization is 48%. The width is taken from the full
+outline's final area (standard cells, antenna diodes and macros, as the
+utilization is measured) by scripts/narrow_outline.py, with the core
+height of 2,385.18 um kept, and rounded up to the 0.48 um site grid so
+that the revision stays at or below 48%. On the final layout of run r18::
+
+    standard cells   1,851,823.8 um2
+    antenna diodes       3,924.5 um2
+    macros           1,819,903.6 um2
+    sum              3,675,651.9 um2   (43.04% of 3,580.32 x 2,385.18 um)
+    core at 48%      3,675,651.9 / 0.48 = 7,657,608.1 um2
+    width            7,657,608.1 / 2,385.18 = 3,210.495 um
+    site grid        6,689 sites x 0.48 = 3,210.72 um (47.997%)
+    strip            3,580.32 - 3,210.72 = 369.60 um
+    die              3,230.88 x 2,407.86 um
+
+The strip comes from the east zone alone, which narrows from 632.82 to
+263.22 um, so every macro column and supply strap west of it stays where
+it is. Moving the SV strips with the
 east edge would leave a slot of 34 um against FG1 and FG3 that no VSS strap
 crosses. A floorplan that leaves the east zone under 150 um stops. West
 and north pins keep their exact positions, and east pins keep their order

@@ -8,7 +8,7 @@ design  = "design.json"
 # full outline whose netlist and pins are kept, and the narrow flow variant
 # whose results are judged
 [vars]
-full    = "r14"
+full    = "base"
 variant = "narroweco"
 
 # The narrow outline is built from the full outline's scan-stitched netlist,
@@ -20,14 +20,14 @@ gds   = "build/flow/results/ihp-sg13g2/geranium_jd/$variant/6_final.gds"
 
 # Compared with the full outline's final layout, whose netlist is the start.
 # The east pins (sym_data*, sym_last, sym_first, sym_ready, sym_valid) are
-# exempt, because the edge they sit on moves 356.16 um west. The exception
+# exempt, because the edge they sit on moves 369.60 um west. The exception
 # covers every kept item, so the east pins' order is held by the project's
 # own pin order check, and the logic at their ports by equiv.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/geranium_jd/${full}eco/6_final.odb"
 keep   = ["ports", "logic", "pin_order", "pins"]
 except = ["sym_*"]
-reason = "sym_*: the east pins move with the east edge, 356.16 um west, at unchanged y, layer and shape (Design Specification, section 11)"
+reason = "sym_*: the east pins move with the east edge, 369.60 um west, at unchanged y, layer and shape (Design Specification, section 11)"
 
 # Power is read over the workload's busy window, with every lane working. The
 # feed points are generated into the included power sources file.
