@@ -59,16 +59,16 @@ scripts/check_clocks.py, each corner in a session of its own):
    :header-rows: 1
 
    * - Clock, corner
-     - Insertion delay, full outline (run r16)
-     - Skew, full outline (run r16)
+     - Insertion delay, full outline (run r18)
+     - Skew, full outline (run r18)
      - Second revision
    * - ``clk``, slow (1.08 V, 125 C)
-     - 2.772 ns
-     - 0.468 ns
+     - 2.802 ns
+     - 0.507 ns
      - not built
    * - ``clk``, fast (1.32 V, -40 C)
-     - 1.230 ns
-     - 0.243 ns
+     - 1.250 ns
+     - 0.268 ns
      - not built
    * - ``pclk``, slow
      - 1.005 ns
@@ -81,7 +81,7 @@ scripts/check_clocks.py, each corner in a session of its own):
 
 The insertion delay is the mean arrival at the registers; the block's
 limits are 3.0 ns insertion and 0.6 ns skew at each corner, and no memory
-is clocked more than 0.25 ns ahead of the registers' mean (run r16: the
+is clocked more than 0.25 ns ahead of the registers' mean (run r18: the
 earliest memory 0.169 ns ahead at slow, 0.091 ns at fast). Scan mode has
 the same tree and the same figures.
 
@@ -136,16 +136,16 @@ above the block must stay within the chip's own share of the drop.
    :header-rows: 1
 
    * - Figure (typical corner, workload of the bench)
-     - Full outline (run r16)
+     - Full outline (run r18)
      - Second revision
    * - Busy power (three timeslots, every lane working)
      - 93.4 mW
      - not built
    * - Idle power (clock stopped), share of busy
-     - 3.09 mW, 3.31%
+     - 3.08 mW, 3.29%
      - not built
-   * - Static IR drop, worst, VDD and VSS (sign-off ir)
-     - 1.05 mV (0.09%) and 0.95 mV (0.08%)
+   * - Static IR drop, worst, VDD and VSS (sign-off ir, at 101.7 mW)
+     - 1.06 mV (0.09%) and 0.95 mV (0.08%)
      - not built
 
 6 Test
@@ -185,5 +185,8 @@ geranium_jd_shift.sdc  scan shift constraints, written in the same way
 east_pins.txt          east pins from south to north, for the second revision
 =====================  =====================================================
 
-The views of the full outline in this tree's README status name the run
-they were written from; views of the second revision follow its sign-off.
+The README's status names the run the full outline's views were written
+from; views of the second revision follow its sign-off. Liberty views are
+timing models of the routed block on sign-off's parasitics of their
+corner; the insertion delays above are the own check's figures on the same
+parasitics, not estimates.

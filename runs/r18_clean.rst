@@ -66,3 +66,84 @@ The ECO stage, from its log::
 
 The fourth round is one of the two that ECO_MAX_ROUNDS allows past the
 three planned; it found nothing to repair.
+
+3 Sign-off
+==========
+
+The clean checkout's own sign-off step (``signoff run ... -D
+variant=baseeco``, every check, in the clone) passed every check it
+finished: design, size, structure, bench, antenna, placement, crossings,
+equiv, grid, coverage, parasitics, electrical, slack, corners, macros,
+clocks, constrained, exceptions, sdc, mutants, gatesim, power, routing,
+ir, lvs and rtl (lock was not applicable there, since the clone has no
+copy of the locked files beside it). The kernel's out-of-memory killer
+then stopped it during drc, at 11 GB, while three other runs held most
+of the machine's memory, so that step gave no verdict.
+
+The same database (linked into this tree as flow variant r18eco) was
+then judged twice from the main checkout:
+
+* ``signoff run signoff/geranium_jd.toml -D variant=r18eco --only
+  lock,bench,size,placement,routing,power,slack,exceptions,constrained,goals
+  --record``, which wrote runs/signoff.csv::
+
+    figures: bench_slot_cycles=71628 synth_cells=1.9345e+05
+             die_area_um2=8.6695e+06 core_area_um2=8.5397e+06
+             cell_area_um2=1.8557e+06 wire_length_um=9.3274e+06
+             power_mw=101.66 period_ns=8.333 setup_slack_ns=0.04734
+             hold_slack_ns=0.073648 timed_endpoints=55356
+             exceptions=11 excepted_endpoints=4900
+
+* ``signoff run signoff/geranium_jd.toml -D variant=r18eco -j 8``, every
+  check, with signoff/pending empty (section 6).
+
+4 Own checks
+============
+
+Run by the clean checkout's ``make signoff`` on its database and sign-off
+folder::
+
+    check_clocks  clk slow: insertion 2.802 ns, skew 0.507 ns, earliest
+                  memory 0.169 ns ahead of the register mean; fast: 1.250,
+                  0.268, 0.091 ns; pclk slow 1.005 ns, fast 0.440 ns: PASS
+    utilization   43.04%, 43% in whole percent: PASS
+    idle/busy     3.29%: 3.075 mW against 93.401 mW: PASS
+    scan_shift    every chain flushed: PASS
+    reset_sim     no unknown control output after reset: PASS
+    each -bad     FAIL on its bad input, as it must
+
+5 Results
+=========
+
+============================  ===========  ===========  ===========
+Figure                        Target       r16 pass 3   r18
+============================  ===========  ===========  ===========
+setup WNS, func slow          0 ns         +0.054 ns    +0.047 ns
+hold WNS, fast                0 ns         +0.074 ns    +0.074 ns
+electrical pins               0            0            0
+antenna nets, open nets       0            0            0
+trunk nets under the rule     33           17           24
+utilization                   43%          43.04%       43.04%
+idle power over busy          15%          3.31%        3.29%
+clk insertion, slow           3.0 ns       2.772 ns     2.802 ns
+clk skew, slow                0.6 ns       0.468 ns     0.507 ns
+ECO passes                    .            3            1
+============================  ===========  ===========  ===========
+
+r18 is the block of record: one pass of the stage at the head from a
+clean build reaches what three passes of its earlier versions reached on
+r14's routing, with 7 more trunk nets under the rule, 30 ps more
+insertion delay and 39 ps more skew.
+
+6 Verdict
+=========
+
+``signoff run signoff/geranium_jd.toml -D variant=r18eco -j 8`` (build
+folder build/signoff/r18, commit acd97f9, 76 minutes beside the second
+revision's routing), last lines::
+
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS geranium_jd: 30 passed; not applicable: frozen, rebuilt,
+          levels, faults

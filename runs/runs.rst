@@ -42,6 +42,8 @@ r16  7797dd5      ECO pass 2, sign-   +0.050    0.0       +0.069     .         0
                   off
 r16  91b43e6      ECO pass 3, sign-   +0.054    0.0       +0.074     .         0    1.86        92,224
                   off (all pass)
+r18  c4192dc      clean build, ECO,   +0.047    0.0       +0.074     0         0    1.86        92,224
+                  sign-off (PASS)
 n14  279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
                   route (stopped)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
@@ -51,6 +53,15 @@ r14's stitched netlist, with the core 3,210.72 um wide (48% of r14's
 final cell area); its WNS and hold come from the tree stage on the
 placement estimate, its overflow from global route, after which it was
 stopped to leave the cores to the full outline's ECO runs.
+
+Two later runs of the second revision have no row yet, since neither
+reached a routed, repaired database at this table's commit: n16t (core
+3,210.24 um, from r16 pass 2's area) routed and began its ECO stage
+(round 1 from setup -1.465 ns) before it was stopped for memory; the
+run from r18 (flow variant narrow, core 3,210.72 um) was in detailed
+routing, after global route with no overflow and setup -0.812 ns on the
+estimate. n16t also showed each stage of the narrow flow running
+synthesis to placement again, now mended in the Makefile.
 
 2 Records
 =========
@@ -70,3 +81,4 @@ stopped to leave the cores to the full outline's ECO runs.
 * r13_route.rst
 * r14_route.rst
 * r16_eco.rst
+* r18_clean.rst

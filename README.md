@@ -8,23 +8,28 @@ block-Toeplitz system by a block Cholesky factor. The own-cell soft symbols
 leave on the east port toward the channel decoder. The block is one flat
 level, `geranium_jd`, with 14 SRAM macros.
 
-![Routed layout, run r16 (pass 2): macros blue, flip-flops orange, logic green, clock cells red](runs/r16_eco.png)
+![Routed layout, run r18: macros blue, flip-flops orange, logic green, clock cells red](runs/r18_clean.png)
 
 ## Status
 
-Nothing is signed off yet. The block of record is run r16, pass 3: run
-r14's routed database (the full outline, 3,580.32 x 2,385.18 um core,
-flow of commit 5f0a994) taken through three passes of the ECO stage, with
-the stage of commits bcc8e45, 7797dd5 and 91b43e6 (runs/r16_eco.rst).
-`make eco` at the head runs one pass of the last stage; a clean build with
-it is not yet recorded. Figures come from r16 pass 3 unless a row says
+The full outline, `geranium_jd`, is signed off: run r18 (runs/r18_clean.rst)
+is `make signoff` from a clean checkout of commit c4192dc with an empty
+build folder, and `signoff run signoff/geranium_jd.toml -D variant=r18eco`
+on its database gives SIGNOFF PASS (build/signoff/r18, run at commit
+acd97f9, whose flow, constraints and sign-off configuration equal
+c4192dc's). signoff/pending is empty, and runs/signoff.csv holds r18's
+figures (`--record`). Figures below come from r18 unless a row says
 otherwise.
 
-r16 pass 3's sign-off run (`signoff run ... -D variant=r16eco3 --record`,
-every check) passed every item of every check, drc and rtl included. Its
-verdict was SIGNOFF FAIL only because the pending row for pass 2's two
-electrical pins still stood with nothing under it; the row is removed, and
-signoff/pending is empty. runs/signoff.csv holds that run's figures.
+The clean checkout's own sign-off step was stopped by the kernel's
+out-of-memory killer during drc (the machine carried three other runs at
+the time), after every other check had passed; its own checks then ran
+and passed. The verdict therefore comes from the second sign-off run on
+the same database, not from the make target's exit status.
+
+The second revision, `geranium_jd_narrow`, is not signed off: its flow
+from r18's netlist and width had reached detailed routing at this commit
+(section "Open").
 
 Closed:
 
@@ -33,39 +38,48 @@ Closed:
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
   (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
   the ports only), coverage, mutants (two survivors, listed below).
-- On r16 pass 3 every sign-off check passes: lock, design, size,
-  structure, bench, equiv, crossings, antenna, coverage, placement, grid,
-  parasitics, electrical (every item), slack, corners, macros, exceptions,
-  constrained, clocks, sdc, routing, power, gatesim, lvs, ir, mutants,
-  rtl, drc and goals.
-- Timing: setup +0.054 ns at the slow corner and hold +0.074 ns at the
+- Every sign-off check passes on r18: lock, design, size, structure,
+  bench, equiv, crossings, antenna, coverage, placement, grid, parasitics,
+  electrical, slack, corners, macros, exceptions, constrained, clocks,
+  sdc, routing, power, gatesim, lvs, ir, mutants, rtl, drc, goals and
+  record.
+- Timing: setup +0.047 ns at the slow corner and hold +0.074 ns at the
   fast corner, both modes and every corner passing, equal to the ECO
   stage's last figures.
 - Clock tree (own check on sign-off's parasitics): clk insertion delay
-  2.772 ns at slow and 1.230 ns at fast (limit 3.0 ns), skew 0.468 and
-  0.243 ns (limit 0.6 ns), the earliest memory 0.169 ns ahead of the
+  2.802 ns at slow and 1.250 ns at fast (limit 3.0 ns), skew 0.507 and
+  0.268 ns (limit 0.6 ns), the earliest memory 0.169 ns ahead of the
   register mean at slow (limit 0.25 ns); pclk 1.005 ns. Clock slew passes
   at the typical corner.
-- Routing: no open net, no antenna net, drc clean. The ECO stage checks
-  each of its extractions for nets in pieces and routes such nets again;
-  17 of the 33 trunk nets keep the Metal5 rule (Design Specification,
-  section 9.1).
-- Idle power: 3.31% of busy power (3.087 mW in the workload's idle window
-  against 93.374 mW), limit 15%.
+- Routing: no open net, no antenna net, drc clean. 24 of the 33 trunk nets
+  keep the Metal5 rule (Design Specification, section 9.1).
+- Idle power: 3.29% of busy power (3.075 mW in the workload's idle window
+  against 93.401 mW), limit 15%.
 - Utilization 43.04%, 43% in whole percent.
 - Static IR drop 0.09% on VDD and 0.08% on VSS (limit 2%).
 - Scan: the scan-shift simulation flushes every chain of the routed
   netlist, and the four-state reset simulation shows no unknown control
   output after reset. Each own check fails on its bad input.
-- Hand-off views of r16 pass 3 (`make views` with its database and
-  sign-off folder): GDS, LEF, Liberty at three corners each written
-  alone, netlist, SPEF, SDC of both modes, east pin order. The pin table
-  of doc/integration.rst is generated from its final layout.
+- Hand-off views of r18 (`make views` on its database and sign-off
+  parasitics): GDS, LEF (Metal1 to TopMetal1), Liberty at three corners
+  each written alone, netlist, SPEF, SDC of both modes, east pin order.
+  The pin table of doc/integration.rst is generated from r18's layout.
+- Run r16 (three ECO passes on r14's routing) reached the same state
+  earlier in this tree's history and passed every item of every check
+  (runs/r16_eco.rst); r18 replaces it as the block of record.
 
 Open:
 
-- Issue 9's bar is `make signoff` from a clean checkout; r16 pass 3 was
-  reached by three passes on a routed database, not by one clean build.
+- The second revision. Its width comes from r18's final area: 3,210.72 um,
+  a strip of 369.60 um (Design Specification, section 11), and its feed
+  points from its own placement. Its flow (`make narrow FULL=base`, 8
+  threads) placed, built its tree (setup -0.268 ns on the estimate) and
+  global-routed with no overflow (setup -0.812 ns, hold +0.036 ns on the
+  estimate), and was in detailed routing at this commit; its ECO stage,
+  sign-off, own checks, pin order and views are not run. A trial at one
+  site less (n16t) took the ECO stage's first round from setup -1.465 ns
+  before it was stopped.
+- Release 1.0 is not declared: it needs both revisions signed off.
 
 Not done, and not a row of signoff/pending:
 
@@ -79,11 +93,6 @@ Not done, and not a row of signoff/pending:
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- The second revision is not signed off. A trial from r14's netlist
-  (strip 369.60 um, core 3,210.72 um wide) placed, built its clock tree
-  (latest branch 2.37 ns on the placement estimate) and global-routed with
-  no overflow (26.21% usage) before it was stopped; its width is frozen
-  only from a signed-off full outline.
 - A further change is ready on branch unit-stop and not landed: the core
   clock stops at the unit gates instead of a root gate, which takes one
   clock gate off every clock path. Its RTL passes the bench, and its
@@ -128,33 +137,31 @@ used), removes the wires of every touched net and routes them again.
 Three rounds are planned, with the diodes of the reroutes placed ahead of
 the third; up to two more follow while a round starts with a miss. A net
 still over an antenna ratio gets a buffer halfway to its failing pin.
-Fill, the flow's final report and GDS follow. Runs r11 to r16 record it.
+Fill, the flow's final report and GDS follow. Runs r11 to r18 record it.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures
 in the following table. Each figure names the run that produced it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | bench workload, r14 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.054 ns | r16 pass 3 sign-off |
-| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | r16 pass 3 sign-off |
-| APB clock | 20 ns | no failing pclk path | r16 pass 3 sign-off |
-| Electrical, every corner | no pin over its limit | none | r16 pass 3 sign-off |
-| Clock slew, typical | at most 150 ps | passes | r16 pass 3 sign-off |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | r16 pass 3 |
-| Clock insertion delay | at most 3.0 ns | 2.772 ns slow, 1.230 ns fast | r16 pass 3, own check on sign-off's SPEF |
-| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.243 ns fast | r16 pass 3, own check |
-| Macro clock advance | at most 0.25 ns | 0.169 ns | r16 pass 3, own check |
-| Idle power | at most 15% of busy | 3.31% (3.087 of 93.374 mW) | r16 pass 3 |
-| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | r16 pass 3 sign-off |
-| Antenna, opens, lvs | none | none | r16 pass 3 sign-off |
-| DRC | none | none | r16 pass 3 sign-off |
-| Utilization | 43% in whole percent | 43.04% | r16 pass 3 |
-| Outline | 1.5:1 at 43% | 3,580.32 x 2,385.18 um | r11 area |
-| Logic cells | planned 93,000, bar 186,000 | 92,224 | r16 pass 3 sign-off |
-| Second revision | 48% utilization | trial to global route, not signed off | n14t trial |
+| Target | Specification | Full outline, r18 | Second revision | Source |
+|---|---|---|---|---|
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | same RTL | bench workload (slot_cycles), r18 sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | not built | sign-off slack |
+| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | not built | sign-off slack |
+| APB clock | 20 ns | no failing pclk path | not built | sign-off slack |
+| Electrical, every corner | no pin over its limit | none | not built | sign-off electrical |
+| Clock slew, typical | at most 150 ps | passes | not built | sign-off clocks |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | not built | own check scan_shift |
+| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | not built | own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | not built | own check |
+| Macro clock advance | at most 0.25 ns | 0.169 ns | not built | own check |
+| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | not built | own check idle_power |
+| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | not built | sign-off ir |
+| Antenna, opens, lvs, drc | none | none | not built | sign-off |
+| Utilization | 43% (full), 48% (second revision) | 43.04% | 48.00% planned (3,210.72 um core) | own check utilization; Design Specification, section 11 |
+| Outline (die) | 1.5:1 at 43% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um planned | r11 area; section 11 |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | same netlist | sign-off size |
 
 ## Documents
 
