@@ -58,9 +58,9 @@ Two later runs of the second revision have no row yet, since neither
 reached a routed, repaired database at this table's commit: n16t (core
 3,210.24 um, from r16 pass 2's area) routed and began its ECO stage
 (round 1 from setup -1.465 ns) before it was stopped for memory; the
-run from r18 (flow variant narrow, core 3,210.72 um) was in detailed
-routing, after global route with no overflow and setup -0.812 ns on the
-estimate. n16t also showed each stage of the narrow flow running
+run from r18 (flow variant narrow, core 3,210.72 um) routed with no
+router violation after global route with no overflow (final report:
+setup -0.743 ns, hold -0.028 ns) and was in its ECO stage. n16t also showed each stage of the narrow flow running
 synthesis to placement again, now mended in the Makefile.
 
 2 Records

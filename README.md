@@ -28,8 +28,8 @@ and passed. The verdict therefore comes from the second sign-off run on
 the same database, not from the make target's exit status.
 
 The second revision, `geranium_jd_narrow`, is not signed off: its flow
-from r18's netlist and width had reached detailed routing at this commit
-(section "Open").
+from r18's netlist and width was routed and in its ECO stage at this
+commit (section "Open").
 
 Closed:
 
@@ -75,8 +75,10 @@ Open:
   points from its own placement. Its flow (`make narrow FULL=base`, 8
   threads) placed, built its tree (setup -0.268 ns on the estimate) and
   global-routed with no overflow (setup -0.812 ns, hold +0.036 ns on the
-  estimate), and was in detailed routing at this commit; its ECO stage,
-  sign-off, own checks, pin order and views are not run. A trial at one
+  estimate), and routed with no router violation (flow's final report:
+  setup -0.743 ns, TNS -66.1 ns, hold -0.028 ns); its ECO stage was
+  running at this commit, and its sign-off, own checks, pin order and
+  views are not run. A trial at one
   site less (n16t) took the ECO stage's first round from setup -1.465 ns
   before it was stopped.
 - Release 1.0 is not declared: it needs both revisions signed off.
