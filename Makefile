@@ -7,7 +7,7 @@ WORK      ?= build/flow
 VARIANT   ?= base
 RESULTS    = $(WORK)/results/ihp-sg13g2/geranium_jd/$(VARIANT)
 SIGNED     = $(WORK)/results/ihp-sg13g2/geranium_jd/$(VARIANT)eco
-ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS       = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 OPENROAD   = openroad -no_splash -no_init -exit
 
@@ -26,13 +26,17 @@ all: views
 # with its old date and writes no canonical RTLIL, which every later stage
 # then takes as out of date: run n16t ran synthesis to placement again for
 # each stage. An empty RTLIL stands in, and the files are dated in the
-# order of their rules.
+# order of their rules, once for each new netlist, so that a later make
+# finds the stages up to date.
 SYNTH_FILES = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
 
 synth:
 	$(ORFS) synth
 ifneq ($(SYNTH_NETLIST_FILES),)
-	touch $(addprefix $(RESULTS)/,$(SYNTH_FILES))
+	if [ ! -e $(RESULTS)/1_1_yosys_canonicalize.rtlil ] || \
+	   [ $(SYNTH_NETLIST_FILES) -nt $(RESULTS)/1_1_yosys_canonicalize.rtlil ]; then \
+	  touch $(addprefix $(RESULTS)/,$(SYNTH_FILES)); \
+	fi
 endif
 
 floorplan: synth
@@ -53,7 +57,7 @@ final: route
 
 # Repair left after routing runs on a copy of the routed database, in a
 # variant of its own, whose final report and GDS are the signed-off ones.
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)eco
 
 eco: final
@@ -211,59 +215,35 @@ idle-power-bad:
 early:
 	signoff run signoff/geranium_jd.toml --early $(PLACED)
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure. Every check runs, and the target fails if any of them failed.
+# Both revisions, side by side: the second revision's flow starts from the
+# full outline's stitched netlist once that is placed, and its sign-off waits
+# for the full outline's final layout, which it is compared with. Each flow
+# keeps its own 8 threads (flow/config.mk), and each sign-off run is held to
+# SIGNOFF_JOBS cores. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-full signoff-narrow
+
+# The sign-off of one revision, then the project's own checks of what it
+# does not measure. Every check runs, and the target fails if any of them
+# failed.
 OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad \
              scan-shift scan-shift-bad reset-sim reset-sim-bad
 
-signoff: eco
+.PHONY: signoff-full signoff-narrow
+
+signoff-full: eco
 	status=0; \
-	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco || status=1; \
+	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# Each Liberty view is written in a session with one corner loaded, on
-# sign-off's parasitics of that corner.
-VIEWS     = build/views
-LIB_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-CORNER_slow = slow_1p08V_125C
-CORNER_typ  = typ_1p20V_25C
-CORNER_fast = fast_1p32V_m40C
-SRAM_slow   = slow_1p08V_125C
-SRAM_typ    = typ_1p20V_25C
-SRAM_fast   = fast_1p32V_m55C
-
-views: signoff
-	mkdir -p $(VIEWS)
-	cp $(SIGNED)/6_final.gds $(VIEWS)/geranium_jd.gds
-	for mode in func shift; do \
-	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=sdc MODE=$$mode \
-	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$(CORNER_typ).lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$(SRAM_typ).lib)" \
-	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
-	done
-	cp $(SIGNOFF_OUT)/parasitics/*.spef $(VIEWS)/
-	ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
-	for corner in slow typ fast; do \
-	  case $$corner in \
-	    slow) lib=$(CORNER_slow); sram=$(SRAM_slow) ;; \
-	    typ)  lib=$(CORNER_typ);  sram=$(SRAM_typ) ;; \
-	    fast) lib=$(CORNER_fast); sram=$(SRAM_fast) ;; \
-	  esac; \
-	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
-	  SPEF=$(SIGNOFF_OUT)/parasitics/$$lib.spef \
-	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$$lib.lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$$sram.lib)" \
-	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
-	done
-
-# ----------------------------------------------------------------------------
-# Narrow outline
+# Second revision
 # ----------------------------------------------------------------------------
 
 # The second revision is built from the full outline's netlist as it stands
@@ -272,7 +252,7 @@ views: signoff
 # scan hooks are switched off, so the chains keep their order and stitching.
 # The floorplan gives each tied pin its own tie again, so the ties are shared
 # once more after global placement.
-FULL           ?= base
+FULL           ?= $(VARIANT)
 NARROW         ?= narrow
 FULL_RESULTS    = $(WORK)/results/ihp-sg13g2/geranium_jd/$(FULL)
 FULL_SIGNED     = $(FULL_RESULTS)eco
@@ -283,36 +263,74 @@ NARROW_TARGET   = 48
 NARROW_SOURCES  = signoff/power_sources_narrow.toml
 NARROW_SIGNOFF  = build/signoff/geranium_jd_narrow
 
-.PHONY: narrow narrow-place narrow-sources narrow-signoff check-floorplan-narrow pin-order pin-order-bad pin-table
+# Core width of the second revision, derived in the Design Specification,
+# section 11, from run r18's final area. The flow takes it from here, so
+# that it can start before the full outline is finished; narrow-width
+# derives it again from the full outline's final layout and fails when the
+# two differ.
+NARROW_CORE_WIDTH = 3210.72
 
-# core width from the full outline's final cells, diodes and macros
-$(NARROW_WORK)/core_width.txt: $(FULL_SIGNED)/6_final.odb
-	mkdir -p $(NARROW_WORK)
-	ODB=$< LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
-	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) -v > $@
+.PHONY: narrow narrow-place narrow-width narrow-width-bad narrow-sources narrow-sources-check \
+        narrow-sources-check-bad check-floorplan-narrow pin-order pin-order-bad pin-table
 
 # The chains are stitched in the global placement hook, so the netlist is
-# taken from that step's database, ahead of any repair buffer.
+# taken from that step's database, ahead of any repair buffer. An unchanged
+# netlist keeps its file and date, so that the second revision's stages stay
+# up to date.
+$(FULL_RESULTS)/3_3_place_gp.odb: place ;
+
 $(NARROW_WORK)/stitched.v: $(FULL_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(NARROW_WORK)
-	ODB=$< OUT=$@ $(OPENROAD) scripts/stitched_netlist.tcl
+	ODB=$< OUT=$@.new $(OPENROAD) scripts/stitched_netlist.tcl
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Settings on the command line reach every stage of the flow, and an empty
 # hook variable skips its hook. FULL is passed on, since the checks below
-# run with VARIANT set to the narrow outline.
-NARROW_FLOW = FULL=$(FULL) VARIANT=$(NARROW) CORE_WIDTH=$$(cat $(NARROW_WORK)/core_width.txt) \
+# run with VARIANT set to the second revision.
+NARROW_FLOW = FULL=$(FULL) VARIANT=$(NARROW) CORE_WIDTH=$(NARROW_CORE_WIDTH) \
               SYNTH_NETLIST_FILES=$(abspath $(NARROW_WORK)/stitched.v) \
               POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=flow/hooks/ties.tcl
 
-narrow-place: $(NARROW_WORK)/core_width.txt $(NARROW_WORK)/stitched.v
+narrow-place: $(NARROW_WORK)/stitched.v
 	$(MAKE) --no-print-directory place $(NARROW_FLOW)
 
-narrow: $(NARROW_WORK)/core_width.txt $(NARROW_WORK)/stitched.v
+narrow: $(NARROW_WORK)/stitched.v
 	$(MAKE) --no-print-directory eco $(NARROW_FLOW)
 
-# IR feed points of the narrow grid
+narrow-width:
+	mkdir -p $(NARROW_WORK)
+	ODB=$(FULL_SIGNED)/6_final.odb LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
+	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
+	  --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
+
+# The check must fail when the flow's width is one site narrower.
+narrow-width-bad:
+	if python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
+	     --expect $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) - 0.48 }') > /dev/null 2> $(NARROW_WORK)/width_bad.txt; then \
+	  echo "narrow_outline passed a width one site off"; exit 1; \
+	fi
+	grep -E "^FAIL: the flow's core width [0-9.]+ um is not the $(NARROW_CORE_WIDTH) um derived" $(NARROW_WORK)/width_bad.txt
+
+# IR feed points of the second revision's grid, from its placement: written
+# into the sign-off configuration by narrow-sources, and compared with the
+# committed file at sign-off by narrow-sources-check.
 narrow-sources: $(NARROW_RESULTS)/3_place.odb
 	ODB=$< OUT=$(NARROW_SOURCES) $(OPENROAD) scripts/power_sources.tcl
+
+narrow-sources-check:
+	mkdir -p $(NARROW_WORK)
+	ODB=$(NARROW_RESULTS)/3_place.odb OUT=$(NARROW_WORK)/power_sources_narrow.toml $(OPENROAD) scripts/power_sources.tcl
+	diff $(NARROW_SOURCES) $(NARROW_WORK)/power_sources_narrow.toml > $(NARROW_WORK)/power_sources.diff || \
+	  { echo "FAIL: $(NARROW_SOURCES) differs from the feed points of this placement (make narrow-sources)"; exit 1; }
+	echo "narrow-sources-check: PASS"
+
+# The comparison must fail with one feed point moved.
+narrow-sources-check-bad:
+	sed '0,/"TopMetal1", 61.48,/s//"TopMetal1", 62.48,/' $(NARROW_WORK)/power_sources_narrow.toml > $(NARROW_WORK)/power_sources_bad.toml
+	if diff $(NARROW_SOURCES) $(NARROW_WORK)/power_sources_bad.toml > $(NARROW_WORK)/power_sources_bad.diff; then \
+	  echo "the feed point comparison passed a moved point"; exit 1; \
+	fi
+	grep -c '^>' $(NARROW_WORK)/power_sources_bad.diff | grep -qx 1
 
 check-floorplan-narrow:
 	UTILIZATION=$(NARROW_TARGET) ODB=$(NARROW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -345,15 +363,74 @@ PIN_TABLE_LAYOUTS ?= geranium_jd=$(FULL_SIGNED)/6_final.def geranium_jd_narrow=$
 pin-table:
 	python3 scripts/pin_table.py --out doc/pin_table.rst $(PIN_TABLE_LAYOUTS)
 
-# The narrow sign-off, then every own check on the narrow results, each in
-# folders of its own so that the full outline's stay.
+# The second revision's sign-off, then every own check on its results, each
+# in folders of its own so that the full outline's stay: the width against
+# the full outline's final area, the feed points against its placement, and
+# the pin order against the full outline's layout.
 NARROW_CHECKS = FULL=$(FULL) VARIANT=$(NARROW) UTIL_LIMIT=$(NARROW_TARGET) SIGNOFF_OUT=$(NARROW_SIGNOFF) \
                 STACHECKS=build/stachecks_narrow SIM=$(WORK)/sim_narrow
 
-narrow-signoff: narrow narrow-sources
+signoff-narrow: narrow eco
 	status=0; \
-	signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco || status=1; \
+	for check in narrow-width narrow-width-bad narrow-sources-check narrow-sources-check-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS) pin-order pin-order-bad; do \
 	  $(MAKE) --no-print-directory $$check $(NARROW_CHECKS) || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each revision's views from its signed-off database and sign-off
+# parasitics, in a folder of its own, and the east pin order of both side
+# by side. views-one writes one revision's set and takes SIGNED,
+# SIGNOFF_OUT and VIEWS from the command line.
+VIEWS_ROOT = build/views
+
+views: signoff
+	$(MAKE) --no-print-directory views-one VIEWS=$(VIEWS_ROOT)/geranium_jd SIGNED=$(FULL_SIGNED)
+	$(MAKE) --no-print-directory views-one VIEWS=$(VIEWS_ROOT)/geranium_jd_narrow SIGNED=$(NARROW_SIGNED) \
+	  SIGNOFF_OUT=$(NARROW_SIGNOFF)
+	python3 scripts/pin_order.py $(FULL_SIGNED)/6_final.def $(NARROW_SIGNED)/6_final.def \
+	  --labels geranium_jd geranium_jd_narrow --keep-east-y --csv $(VIEWS_ROOT)/east_pin_order.csv
+
+# Each Liberty view is written in a session with one corner loaded, on
+# sign-off's parasitics of that corner.
+VIEWS     = $(VIEWS_ROOT)/geranium_jd
+LIB_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CORNER_slow = slow_1p08V_125C
+CORNER_typ  = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+SRAM_slow   = slow_1p08V_125C
+SRAM_typ    = typ_1p20V_25C
+SRAM_fast   = fast_1p32V_m55C
+
+.PHONY: views-one
+
+views-one:
+	mkdir -p $(VIEWS)
+	cp $(SIGNED)/6_final.gds $(VIEWS)/geranium_jd.gds
+	for mode in func shift; do \
+	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=sdc MODE=$$mode \
+	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$(CORNER_typ).lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$(SRAM_typ).lib)" \
+	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
+	done
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(VIEWS)/
+	ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=layout $(OPENROAD) scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) lib=$(CORNER_slow); sram=$(SRAM_slow) ;; \
+	    typ)  lib=$(CORNER_typ);  sram=$(SRAM_typ) ;; \
+	    fast) lib=$(CORNER_fast); sram=$(SRAM_fast) ;; \
+	  esac; \
+	  ODB=$(SIGNED)/6_final.odb OUT=$(VIEWS) VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/$$lib.spef \
+	  LIBS="$(LIB_DIR)/sg13g2_stdcell_$$lib.lib $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_LIB)/$(m)_$$sram.lib)" \
+	  $(OPENROAD) scripts/write_views.tcl || exit 1; \
+	done

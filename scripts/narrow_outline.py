@@ -2,8 +2,9 @@
 # narrow_outline.py : core width of the narrow outline
 # ============================================================================
 #
-# python3 scripts/narrow_outline.py UTILIZATION_REPORT [-v]
-# prints CORE_WIDTH in um; -v shows each step on stderr
+# python3 scripts/narrow_outline.py UTILIZATION_REPORT [-v] [--expect WIDTH]
+# prints CORE_WIDTH in um; -v shows each step on stderr. With --expect, the
+# width that the flow was given, it fails (exit 1) when the two differ.
 
 import argparse
 import math
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--height", type=float, default=2385.18, help="core height kept, um")
     parser.add_argument("--site", type=float, default=0.48, help="site width, um")
     parser.add_argument("--margin", type=float, default=10.08, help="core to die on each side, um")
+    parser.add_argument("--expect", type=float, help="core width the flow was given, um")
     parser.add_argument("-v", "--verbose", action="store_true")
     arguments = parser.parse_args()
 
@@ -79,6 +81,12 @@ def main():
             print(f"{label:<18} {value}", file=sys.stderr)
 
     print(f"{grid:.2f}")
+    if arguments.expect is not None:
+        if round(arguments.expect / arguments.site) != sites or abs(arguments.expect - grid) > 1e-6:
+            print(f"FAIL: the flow's core width {arguments.expect:.2f} um is not the "
+                  f"{grid:.2f} um derived from the full outline", file=sys.stderr)
+            return 1
+        print(f"narrow_outline: PASS (core width {grid:.2f} um as given to the flow)", file=sys.stderr)
     return 0
 
 

@@ -124,8 +124,9 @@ reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ig
 registers = ["u_midamble_estimator.u_correlator.acc_re*", "u_midamble_estimator.u_correlator.acc_im*"]
 reason    = "synthesis widens the accumulator memories by 16, so the flip-flop names index a flattened word, not the RTL's slot"
 
-# Narrow outline: core 3,224.16 x 2,385.18 um at 48%, die 3,244.32 x
-# 2,407.86 um, from the cell area of run r12
+# Second revision's outline: core 3,210.72 x 2,385.18 um at 48%, die
+# 3,230.88 x 2,407.86 um = 7,779,506.7 um2, from the final area of run r18
+# (Design Specification, section 11)
 [[goal]]
 figure = "die_area_um2"
-max    = 7811900
+max    = 7779507

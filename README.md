@@ -191,11 +191,13 @@ project's sign-off.
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | clock tree, routing, fill, final report and GDS |
 | `make eco` | repair on the routed database, final report and GDS |
-| `make signoff` | the whole sign-off, then every own check and its bad input |
-| `make` | all of that and the hand-off views in build/views |
+| `make signoff` | both revisions side by side to GDS, `signoff run` on each, then every own check and its bad input (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-full`, `make signoff-narrow` | the same for one revision |
+| `make` | all of that and the hand-off views of both revisions in build/views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make narrow FULL=V` | the second revision from the full outline's variant V |
+| `make narrow FULL=V` | the second revision from the full outline's variant V, to its ECO stage |
+| `make narrow-width`, `make narrow-sources-check` | the second revision's width and feed points against the full outline's final area and its own placement, each with a `-bad` twin |
 | `make pin-table` | the pin table of both revisions for doc/integration.rst |
 | `make pin-order FULL=V` | east pin order of both revisions side by side, and its `-bad` twin |
 
