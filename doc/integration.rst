@@ -164,8 +164,13 @@ order and their stitching.
 7 Views
 =======
 
-The hand-off views are written by ``make views`` into build/views from the
-signed-off database, as listed in the following table.
+``make`` (target ``views``, after ``make signoff``) writes the hand-off
+views of each revision from its signed-off database and sign-off's
+parasitics, into build/views/geranium_jd and build/views/geranium_jd_narrow,
+as listed in the following table; both sets carry the cell name
+``geranium_jd``. build/views/east_pin_order.csv lists the east pins of both
+revisions side by side (name, edge, order, position), from the project's
+pin order check.
 
 =====================  =====================================================
 File                   Contents
@@ -182,7 +187,7 @@ geranium_jd.v          netlist
 geranium_jd_func.sdc   functional constraints as the timer holds them,
                        every value resolved, no file sourced
 geranium_jd_shift.sdc  scan shift constraints, written in the same way
-east_pins.txt          east pins from south to north, for the second revision
+east_pins.txt          east pins of this revision from south to north
 =====================  =====================================================
 
 The README's status names the run the full outline's views were written

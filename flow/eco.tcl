@@ -680,6 +680,9 @@ for {set round 1} {$round <= $limit} {incr round} {
   }
   report_round "round_${round}_start"
   set report $::env(REPORTS_DIR)/eco_electrical_round_${round}_start.rpt
+  # Each round's start is kept, so that a stage that stops can be read and
+  # restarted from its last round.
+  write_db $::env(RESULTS_DIR)/eco_round_${round}.odb
   if {$round > $rounds && [round_clean $report]} {
     puts "eco: round $round starts clean, no further round"
     break
@@ -694,10 +697,17 @@ for {set round 1} {$round <= $limit} {incr round} {
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
   }
-  mend_electrical $report
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+  # A repair step that stops leaves the round's other steps, its placement
+  # and its routing to go on. The second revision's first ECO run (run n18)
+  # stopped in round 5's repair_design with RSZ-0074 (the global route of
+  # one buffered net reached 3 of its 4 pins), at setup -0.033 ns and with
+  # nothing written.
+  foreach step [list [list mend_electrical $report] repair_design_helper \
+                     [list repair_timing_helper -setup] [list repair_timing_helper -hold]] {
+    if {[catch {{*}$step} message]} {
+      puts "eco: round $round: [lindex $step 0] stopped ($message); the round goes on"
+    }
+  }
   detailed_placement
   unroute_changed $before
   global_route -end_incremental
