@@ -9,7 +9,10 @@
 # scaled per corner as sign-off scales them; sign-off's SPEF of each corner
 # (ECO_SPEF_slow, ECO_SPEF_fast), where given, serves the first round
 # instead. The result is written as 5_route of that variant, from which the
-# flow's final report and GDS follow.
+# flow's final report and GDS follow. With ECO_START_ROUND = N, the stage
+# starts at round N from that round's kept database (eco_round_N.odb, copied
+# as 5_route_pre_eco.odb) and SPEF, with the antenna rounds ahead of the
+# timing rounds already done.
 
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -505,6 +508,60 @@ proc ::memory_outputs {nets} {
   return $nets
 }
 
+# The second revision's rounds left setup misses of up to 0.18 ns (run n18,
+# round 2) whose worst paths pass gates that the kit has in one or two
+# sizes only, driving long wires at the slow corner: on the path to
+# u_broadcast.central_word[23] an o21ai_1, an a21oi_1 and an a22oi_1 drive
+# 76 to 121 fF at 1.2 to 1.8 ns of slew (4.9 of the path's 7.7 ns), and on
+# lane 0's paths an o21ai_1 and a nand2_2 drive 42 and 129 fF at 0.66 and
+# 0.63 ns. repair_timing sized a few cells and inserted no buffer. On the
+# worst path to each endpoint under the setup margin, each signal net whose
+# driver is a logic cell (no register, tie, clock gate or memory, nothing
+# held) with an output slew over 0.5 ns gets an sg13g2_buf_4 beside the
+# driver that takes every load; a buffer or inverter of size 1 or 2 there
+# is sized up to 4 instead. It runs only with ECO_SLOW_PATHS = 1: no run has
+# yet completed with it (the trial of run n18 was stopped for memory in
+# its round 3), and the full outline's stage, which closes without it
+# (run r18), stays as it is.
+proc ::mend_slow_paths {} {
+  set block  [ord::get_db_block]
+  set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+  set nets   [dict create]
+  set ends   [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set net  [$iterm getNet]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch] || [$inst isDoNotTouch]} continue
+      if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_((buf|inv)_(4|8|16)|tie|s?dfr|dl|slgcp|lgcp|antenna)} $master]} continue
+      dict set nets [$net getName] [list $net $iterm]
+    }
+  }
+  set buffered 0
+  set sized    0
+  dict for {name item} $nets {
+    lassign $item net driver
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> family]} {
+      # a small buffer or inverter on the path is sized up instead
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${family}_4]
+      incr sized
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] == 0} continue
+    lassign [iterm_center $driver] x y
+    buffer_loads sg13g2_buf_4 $net $loads $x $y
+    lappend ::extra_dirty $net
+    incr buffered
+  }
+  puts "eco slow paths: [llength $ends] endpoints under [format %.3f $margin] ns, $buffered nets buffered at their driver, $sized drivers sized up"
+}
+
 proc ::mend_electrical {report} {
   set block [ord::get_db_block]
   set nets  [memory_outputs [electrical_nets $report]]
@@ -637,10 +694,13 @@ proc ::mend_antennas {report} {
 # ----------------------------------------------------------------------------
 
 fix_trunk_cells
+set start [expr {[info exists ::env(ECO_START_ROUND)] && $::env(ECO_START_ROUND) ne "" ? $::env(ECO_START_ROUND) : 1}]
 
 # Diodes load their nets. In run r12 they came after timing repair and left
 # 22 of the 66 slew misses on diode pins, so they now come first.
-antenna_rounds
+if {$start == 1} {
+  antenna_rounds
+}
 
 # A later round sees the first round's new buffers on extracted wires, where
 # the first could only estimate them. The diodes of the rounds' reroutes
@@ -671,11 +731,11 @@ proc ::round_clean {report} {
 }
 
 hold_clock_tree
-for {set round 1} {$round <= $limit} {incr round} {
+for {set round $start} {$round <= $limit} {incr round} {
   if {$round == $rounds && $round > 1} {
     antenna_rounds
   }
-  if {$round > 1 || $spef_given != 2} {
+  if {$round > $start || $spef_given != 2} {
     extract_both $round
   }
   report_round "round_${round}_start"
@@ -702,8 +762,16 @@ for {set round 1} {$round <= $limit} {incr round} {
   # stopped in round 5's repair_design with RSZ-0074 (the global route of
   # one buffered net reached 3 of its 4 pins), at setup -0.033 ns and with
   # nothing written.
-  foreach step [list [list mend_electrical $report] repair_design_helper \
-                     [list repair_timing_helper -setup] [list repair_timing_helper -hold]] {
+  # The slow-path mender comes after repair, which would otherwise time
+  # its new nets without wires and the old ones with their former loads
+  # (run n18's trial from round 2 repaired 40 hold misses that this
+  # made), and not in the last round, whose changes no round reads again.
+  set steps [list [list mend_electrical $report] repair_design_helper \
+                  [list repair_timing_helper -setup] [list repair_timing_helper -hold]]
+  if {$round < $limit && [info exists ::env(ECO_SLOW_PATHS)] && $::env(ECO_SLOW_PATHS) eq "1"} {
+    lappend steps mend_slow_paths
+  }
+  foreach step $steps {
     if {[catch {{*}$step} message]} {
       puts "eco: round $round: [lindex $step 0] stopped ($message); the round goes on"
     }
