@@ -231,7 +231,7 @@ show each fix. None of these runs has been made yet, so every row is open.
    * - N9
      - Views and sign-off of the second revision, its idle power on its own layout and the build order are not planned.
      - minor
-     - make signoff builds the full outline first and then the narrow outline, signs off both, and writes the views of each.
+     - make signoff builds both revisions side by side, the narrow outline from the full outline's stitched netlist, and signs off each, the narrow one once the full outline's final layout is there to compare with; make writes the views of each.
      - release run
 
 5 Budgets found consistent

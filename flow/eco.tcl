@@ -761,7 +761,9 @@ for {set round $start} {$round <= $limit} {incr round} {
   # and its routing to go on. The second revision's first ECO run (run n18)
   # stopped in round 5's repair_design with RSZ-0074 (the global route of
   # one buffered net reached 3 of its 4 pins), at setup -0.033 ns and with
-  # nothing written.
+  # nothing written. Its second run went on through round 5 this way, and
+  # then stopped at the stage's end, ahead of the fill, with "invoked
+  # return outside of a proc", whose cause is not found.
   # The slow-path mender comes after repair, which would otherwise time
   # its new nets without wires and the old ones with their former loads
   # (run n18's trial from round 2 repaired 40 hold misses that this

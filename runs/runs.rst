@@ -44,8 +44,15 @@ r16  91b43e6      ECO pass 3, sign-   +0.054    0.0       +0.074     .         0
                   off (all pass)
 r18  c4192dc      clean build, ECO,   +0.047    0.0       +0.074     0         0    1.86        92,224
                   sign-off (PASS)
+r19  3d8aeb6      make signoff from   +0.047    0.0       +0.074     0         0    1.86        92,224
+                  a clean checkout
+                  (PASS)
 n14  279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
                   route (stopped)
+n18  aa9151f      narrow, routed      -0.743    -66.1     -0.028     0         0    .           92,224
+n18  5e5bfde      narrow, ECO round   -0.033    -0.0      +0.081     .         .    .           92,224
+                  5 start (stage
+                  stopped at end)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -54,14 +61,16 @@ final cell area); its WNS and hold come from the tree stage on the
 placement estimate, its overflow from global route, after which it was
 stopped to leave the cores to the full outline's ECO runs.
 
-Two later runs of the second revision have no row yet, since neither
-reached a routed, repaired database at this table's commit: n16t (core
-3,210.24 um, from r16 pass 2's area) routed and began its ECO stage
-(round 1 from setup -1.465 ns) before it was stopped for memory; the
-run from r18 (flow variant narrow, core 3,210.72 um) routed with no
-router violation after global route with no overflow (final report:
-setup -0.743 ns, hold -0.028 ns) and was in its ECO stage. n16t also showed each stage of the narrow flow running
-synthesis to placement again, now mended in the Makefile.
+Run n16t (core 3,210.24 um, from r16 pass 2's area) routed and began its
+ECO stage (round 1 from setup -1.465 ns) before it was stopped for
+memory; it also showed each stage of the narrow flow running synthesis to
+placement again, now mended in the Makefile. Run n18 (flow variant
+narrow, core 3,210.72 um from r18's area) is the second revision's flow
+from r18's netlist: its first row is the flow's final report before the
+ECO stage, its second the start of the stage's fifth and last round, the
+best state the stage reached; the stage stopped in that round (first
+run) and at its end (second run), so no repaired database exists
+(n18_narrow.rst).
 
 2 Records
 =========
@@ -82,3 +91,5 @@ synthesis to placement again, now mended in the Makefile.
 * r14_route.rst
 * r16_eco.rst
 * r18_clean.rst
+* r19_clean.rst
+* n18_narrow.rst

@@ -12,24 +12,25 @@ level, `geranium_jd`, with 14 SRAM macros.
 
 ## Status
 
-The full outline, `geranium_jd`, is signed off: run r18 (runs/r18_clean.rst)
-is `make signoff` from a clean checkout of commit c4192dc with an empty
-build folder, and `signoff run signoff/geranium_jd.toml -D variant=r18eco`
-on its database gives SIGNOFF PASS (build/signoff/r18, run at commit
-acd97f9, whose flow, constraints and sign-off configuration equal
-c4192dc's). signoff/pending is empty, and runs/signoff.csv holds r18's
-figures (`--record`). Figures below come from r18 unless a row says
-otherwise.
-
-The clean checkout's own sign-off step was stopped by the kernel's
-out-of-memory killer during drc (the machine carried three other runs at
-the time), after every other check had passed; its own checks then ran
-and passed. The verdict therefore comes from the second sign-off run on
-the same database, not from the make target's exit status.
+The full outline, `geranium_jd`, is signed off. Run r19
+(runs/r19_clean.rst) is `make signoff` from a clean checkout of commit
+3d8aeb6 with an empty build folder, run once to its end: it gives SIGNOFF
+PASS for geranium_jd (29 checks passed; lock not applicable in a clone
+outside the project's folder), and every own check passes. Its routed
+and final databases, DEF and netlist equal r18's byte for byte
+(runs/r18_clean.rst), on which
+`signoff run signoff/geranium_jd.toml -D variant=r18eco` from the main
+checkout gave SIGNOFF PASS with lock included, and so did the same run
+with `--release` (build/signoff/r18_release, at commit 3d8aeb6). signoff/pending is empty, and runs/signoff.csv holds
+r18's figures (`--record`), which r19 repeats. Figures below come from
+r19 unless a row says otherwise.
 
 The second revision, `geranium_jd_narrow`, is not signed off: its flow
-from r18's netlist and width was routed and in its ECO stage at this
-commit (section "Open").
+from r18's netlist and width (run n18, runs/n18_narrow.rst) routed with
+no violation, and its ECO stage reached setup -0.033 ns and hold
++0.081 ns at the start of its fifth and last round, then stopped without
+writing a repaired database (section "Open"). Release 1.0 is not
+declared.
 
 Closed:
 
@@ -38,7 +39,8 @@ Closed:
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
   (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
   the ports only), coverage, mutants (two survivors, listed below).
-- Every sign-off check passes on r18: lock, design, size, structure,
+- Every sign-off check passes on r19 (lock on r18's equal database, from
+  the main checkout): lock, design, size, structure,
   bench, equiv, crossings, antenna, coverage, placement, grid, parasitics,
   electrical, slack, corners, macros, exceptions, constrained, clocks,
   sdc, routing, power, gatesim, lvs, ir, mutants, rtl, drc, goals and
@@ -71,17 +73,26 @@ Closed:
 Open:
 
 - The second revision. Its width comes from r18's final area: 3,210.72 um,
-  a strip of 369.60 um (Design Specification, section 11), and its feed
-  points from its own placement. Its flow (`make narrow FULL=base`, 8
-  threads) placed, built its tree (setup -0.268 ns on the estimate) and
-  global-routed with no overflow (setup -0.812 ns, hold +0.036 ns on the
-  estimate), and routed with no router violation (flow's final report:
-  setup -0.743 ns, TNS -66.1 ns, hold -0.028 ns); its ECO stage was
-  running at this commit, and its sign-off, own checks, pin order and
-  views are not run. A trial at one
-  site less (n16t) took the ECO stage's first round from setup -1.465 ns
-  before it was stopped.
-- Release 1.0 is not declared: it needs both revisions signed off.
+  a strip of 369.60 um (Design Specification, section 11), committed in
+  the Makefile and derived again from the full outline's final layout by
+  `make narrow-width`; its feed points come from its own placement. Its
+  flow (run n18) placed, built its tree, global-routed with no overflow
+  and routed with no router violation (flow's final report: setup
+  -0.743 ns, hold -0.028 ns). Its ECO stage ran twice on that database
+  and took the same path both times: round starts at setup -1.467,
+  -0.143, -0.118, -0.176 and -0.033 ns. The first run stopped in round 5's
+  repair_design (RSZ-0074, a global route that reached 3 of a net's 4
+  pins); the second, with that step caught, stopped at the stage's end
+  with a Tcl error ("invoked return outside of a proc") whose cause is not
+  found. The worst paths left after round 1 pass single-size gates
+  (o21ai_1, a21oi_1, a22oi_1) that drive long wires at up to 1.8 ns of
+  slew, which the stage's repair did not buffer. A mender for them is in
+  the stage (ECO_SLOW_PATHS=1, off by default), untried: its one trial
+  was stopped for memory before any of its rounds was timed. The second
+  revision's sign-off, own checks, pin order check and views have not run.
+- Release 1.0 is not declared: it needs both revisions signed off from one
+  clean `make signoff`, which now builds both side by side (about six
+  hours on this machine by the stage times of r19 and n18).
 
 Not done, and not a row of signoff/pending:
 
@@ -144,23 +155,25 @@ Fill, the flow's final report and GDS follow. Runs r11 to r18 record it.
 ## Targets
 
 The targets of the specification are listed against the measured figures
-in the following table. Each figure names the run that produced it.
+in the following table. Each figure names the run that produced it: the
+full outline's come from run r19, `make signoff` from a clean checkout of
+commit 3d8aeb6.
 
-| Target | Specification | Full outline, r18 | Second revision | Source |
+| Target | Specification | Full outline, r19 (3d8aeb6) | Second revision | Source |
 |---|---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | same RTL | bench workload (slot_cycles), r18 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | not built | sign-off slack |
-| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | not built | sign-off slack |
-| APB clock | 20 ns | no failing pclk path | not built | sign-off slack |
-| Electrical, every corner | no pin over its limit | none | not built | sign-off electrical |
-| Clock slew, typical | at most 150 ps | passes | not built | sign-off clocks |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | not built | own check scan_shift |
-| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | not built | own check on sign-off's SPEF |
-| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | not built | own check |
-| Macro clock advance | at most 0.25 ns | 0.169 ns | not built | own check |
-| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | not built | own check idle_power |
-| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | not built | sign-off ir |
-| Antenna, opens, lvs, drc | none | none | not built | sign-off |
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | same RTL | bench workload (slot_cycles), r19 sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | -0.033 ns at the ECO stage's last round start (n18), not signed off | sign-off slack; n18 ECO log |
+| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | +0.081 ns there (n18), not signed off | sign-off slack; n18 ECO log |
+| APB clock | 20 ns | no failing pclk path | not run | sign-off slack |
+| Electrical, every corner | no pin over its limit | none | not run | sign-off electrical |
+| Clock slew, typical | at most 150 ps | passes | not run | sign-off clocks |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | not run | own check scan_shift |
+| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | not run | own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | not run | own check |
+| Macro clock advance | at most 0.25 ns | 0.169 ns | not run | own check |
+| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | not run | own check idle_power |
+| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | not run | sign-off ir |
+| Antenna, opens, lvs, drc | none | none | not run | sign-off |
 | Utilization | 43% (full), 48% (second revision) | 43.04% | 48.00% planned (3,210.72 um core) | own check utilization; Design Specification, section 11 |
 | Outline (die) | 1.5:1 at 43% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um planned | r11 area; section 11 |
 | Logic cells | planned 93,000, bar 186,000 | 92,224 | same netlist | sign-off size |
