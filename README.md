@@ -92,7 +92,10 @@ Open:
   revision's sign-off, own checks, pin order check and views have not run.
 - Release 1.0 is not declared: it needs both revisions signed off from one
   clean `make signoff`, which now builds both side by side (about six
-  hours on this machine by the stage times of r19 and n18).
+  hours on this machine by the stage times of r19 and n18). That target,
+  its second-revision checks (narrow-width, narrow-sources-check, each
+  with its bad case, run once on n18's files) and the two-revision
+  `make views` have not run end to end.
 
 Not done, and not a row of signoff/pending:
 
