@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad
+.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -60,12 +60,26 @@ final: route
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)eco
 
+# Gaps narrower than the spacing between two shapes of one net on one
+# layer are filled after the stage (flow/notches.py).
+# A repair step that stops ends the stage's session with eco_resume.txt,
+# which names the round and its parasitics, and the stage resumes at that
+# round's start in a new session (flow/eco.tcl); each resume starts at a
+# later round than the one before.
 eco: final
 	mkdir -p $(SIGNED)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SIGNED)/
 	cp $(RESULTS)/5_route.odb $(SIGNED)/5_route_pre_eco.odb
 	cp $(RESULTS)/5_route.sdc $(SIGNED)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(SIGNED)/eco_resume.txt; \
+	stem=5_4_eco; \
+	until $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$$stem; do \
+	  [ -f $(SIGNED)/eco_resume.txt ] || exit 1; \
+	  resume=$$(cat $(SIGNED)/eco_resume.txt); rm $(SIGNED)/eco_resume.txt; \
+	  echo "eco: the stage resumes with $$resume"; \
+	  export $$resume; stem=5_4_eco_resume_$$ECO_START_ROUND; \
+	done
+	ODB=$(SIGNED)/5_route.odb REPORT=$(SIGNED)/notches.txt openroad -python -no_splash -exit flow/notches.py
 	$(ORFS_ECO) run RUN_SCRIPT=flow/rows.tcl RUN_LOG_NAME_STEM=5_5_rows
 	$(ORFS_ECO) do-finish do-gds
 
@@ -89,8 +103,9 @@ BAD      = $(WORK)/bad
 check-floorplan:
 	ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on the placed block with one strip turned and one pin
-# moved to the south edge, and name both faults.
+# The check must fail on the placed block with one strip turned, an SV strip
+# moved east into the east zone and one pin moved to the south edge, and
+# name the three faults.
 check-floorplan-bad:
 	mkdir -p $(BAD)
 	ODB=$(PLACED) BAD_ODB=$(BAD)/3_place.odb $(OPENROAD) $(BAD_CASE)/perturb.tcl > $(BAD)/perturb.log
@@ -144,6 +159,18 @@ spef-opens-bad:
 	  echo "spef_opens passed a file cut inside a net"; exit 1; \
 	fi
 
+# The notch filler must find the one gap of its case, sign-off's M5.b fault
+# of run n19d, and none once the pad reaches the wire.
+NOTCH_CASE = tests/cases/notch_gap
+
+notches-case:
+	mkdir -p $(STACHECKS)/bad
+	python3 flow/notches.py --shapes $(NOTCH_CASE)/shapes.txt --spacing 0.21 > $(STACHECKS)/bad/notches.txt
+	diff $(NOTCH_CASE)/expected.txt $(STACHECKS)/bad/notches.txt
+	sed 's/2165.490 1471.990$$/2165.490 1472.000/' $(NOTCH_CASE)/shapes.txt > $(STACHECKS)/bad/notches_closed.txt
+	python3 flow/notches.py --shapes $(STACHECKS)/bad/notches_closed.txt --spacing 0.21 > $(STACHECKS)/bad/notches_closed.out
+	if [ -s $(STACHECKS)/bad/notches_closed.out ]; then echo "notches found a gap in the closed case"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Clocks, utilization and idle power
 # ----------------------------------------------------------------------------
@@ -178,7 +205,8 @@ utilization:
 	ODB=$(UTIL_ODB) LIMIT=$(UTIL_LIMIT) $(OPENROAD) scripts/utilization.tcl
 
 # The check must fail on the placed block with the north quarter of its core
-# removed, and leave 4,000 added fill and decap cells out of the figure.
+# removed, and leave 4,000 added fill and decap cells out of the figure. The
+# expected failure names the limit of the revision checked (UTIL_LIMIT).
 UTIL_CASE = tests/cases/utilization_small_core
 
 utilization-bad:
@@ -188,7 +216,8 @@ utilization-bad:
 	  echo "utilization passed a bad floorplan"; exit 1; \
 	fi
 	grep FAIL $(STACHECKS)/bad/utilization.txt
-	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/utilization.txt || { echo "missing: $$line"; exit 1; }; done < $(UTIL_CASE)/expected.txt
+	sed 's/@LIMIT@/$(UTIL_LIMIT)/' $(UTIL_CASE)/expected.txt > $(STACHECKS)/bad/utilization_expected.txt
+	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/utilization.txt || { echo "missing: $$line"; exit 1; }; done < $(STACHECKS)/bad/utilization_expected.txt
 
 # Needs a whole sign-off run's folder: its workload program and activity, its
 # layout and its typical SPEF.
@@ -372,7 +401,7 @@ NARROW_CHECKS = FULL=$(FULL) VARIANT=$(NARROW) UTIL_LIMIT=$(NARROW_TARGET) SIGNO
 
 signoff-narrow: narrow eco
 	status=0; \
-	for check in narrow-width narrow-width-bad narrow-sources-check narrow-sources-check-bad; do \
+	for check in narrow-width narrow-width-bad narrow-sources-check narrow-sources-check-bad check-floorplan-narrow; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
 	signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco \

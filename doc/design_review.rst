@@ -177,7 +177,17 @@ The narrowing plan (Design Specification, sections 9 to 11, with the
 floorplan hooks as they stand after run r13) was reviewed against the
 requirements alone before the first narrow run. The findings are listed in
 the following table. The cover column names the run or check that is to
-show each fix. None of these runs has been made yet, so every row is open.
+show each fix. Run n19d's sign-off and own checks (record of run n19,
+section 5) ran the covers of N1 to N8, each passing: the narrow floorplan
+check passed on its placement (the SV strips at their full-outline x, the
+east zone 263.2 um wide against its floor of 150 um; the check measured
+the SV strips from the east edge until this run showed it), the
+sign-off's grid check passed, the held width and the
+utilization of 47.97% passed, check_clocks measured 2.732 ns of insertion
+delay at slow, equiv passed against the full outline's synthesis
+netlist, the static IR run passed on feed points generated from its own
+placement, the pin order check passed with keep-east-y, and the die area
+goal passed. N9's cover, the release run, has not run.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,10 @@ The chip carries three instances, one per carrier, and each instance is
 independent: the instances share no signal and no clock gate.
 
 Each figure below names the run it comes from. A figure that rests on an
-abstract, a typical-only model or the placement estimate says so. The
-second revision has not been built to a signed-off layout, and its column
-is empty until it is (README, status).
+abstract, a typical-only model or the placement estimate says so. The full
+outline's figures come from run r19 and the second revision's from run
+n19d, each signed off; neither is yet the release run (README, status).
+The power figures are the typical corner's, on the bench's workload.
 
 2 Outline and pins
 ==================
@@ -59,31 +60,36 @@ scripts/check_clocks.py, each corner in a session of its own):
    :header-rows: 1
 
    * - Clock, corner
-     - Insertion delay, full outline (run r18)
-     - Skew, full outline (run r18)
-     - Second revision
+     - Insertion delay, full outline (run r19)
+     - Skew, full outline (run r19)
+     - Insertion delay, second revision (run n19d)
+     - Skew, second revision (run n19d)
    * - ``clk``, slow (1.08 V, 125 C)
      - 2.802 ns
      - 0.507 ns
-     - not built
+     - 2.732 ns
+     - 0.445 ns
    * - ``clk``, fast (1.32 V, -40 C)
      - 1.250 ns
      - 0.268 ns
-     - not built
+     - 1.215 ns
+     - 0.229 ns
    * - ``pclk``, slow
      - 1.005 ns
      - 0.114 ns
-     - not built
+     - 1.068 ns
+     - 0.064 ns
    * - ``pclk``, fast
      - 0.440 ns
      - 0.058 ns
-     - not built
+     - 0.462 ns
+     - 0.033 ns
 
 The insertion delay is the mean arrival at the registers; the block's
 limits are 3.0 ns insertion and 0.6 ns skew at each corner, and no memory
-is clocked more than 0.25 ns ahead of the registers' mean (run r18: the
-earliest memory 0.169 ns ahead at slow, 0.091 ns at fast). Scan mode has
-the same tree and the same figures.
+is clocked more than 0.25 ns ahead of the registers' mean (run r19: the
+earliest memory 0.169 ns ahead at slow, 0.091 ns at fast; run n19d: 0.237
+and 0.114 ns). Scan mode has the same tree and the same figures.
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously, for at least
 80 ns (4 cycles of ``pclk``) each, and are released through two-stage
@@ -124,9 +130,9 @@ north-south. The block's supply pins (VDD, VSS) are its TopMetal1 straps;
 the block draws nothing on TopMetal2. The chip grid must cross them with
 TopMetal2 straps running east-west, each rail's 150 um apart and VSS 75 um
 north of VDD; the feed points are the crossings, listed for sign-off in
-signoff/power_sources.toml (full outline: 736 VDD and 705 VSS points) and
-generated again for the second revision from its own grid
-(``make narrow-sources``).
+signoff/power_sources.toml (full outline: 736 VDD and 705 VSS points) and,
+for the second revision, signoff/power_sources_narrow.toml, generated from
+its own grid (``make narrow-sources``; 672 VDD and 645 VSS points).
 
 The static IR-drop budget of the block is 2% of the supply on each rail,
 measured from those feed points with ideal supplies there, so the chip grid
@@ -136,17 +142,21 @@ above the block must stay within the chip's own share of the drop.
    :header-rows: 1
 
    * - Figure (typical corner, workload of the bench)
-     - Full outline (run r18)
-     - Second revision
+     - Full outline (run r19)
+     - Second revision (run n19d)
    * - Busy power (three timeslots, every lane working)
      - 93.4 mW
-     - not built
+     - 93.3 mW
    * - Idle power (clock stopped), share of busy
      - 3.08 mW, 3.29%
-     - not built
-   * - Static IR drop, worst, VDD and VSS (sign-off ir, at 101.7 mW)
+     - 2.99 mW, 3.21%
+   * - Static IR drop, worst, VDD and VSS (sign-off ir, at the sign-off's
+       power: 101.7 mW full, 101.5 mW second revision)
      - 1.06 mV (0.09%) and 0.95 mV (0.08%)
-     - not built
+     - 0.73 mV (0.06%) and 0.84 mV (0.07%)
+   * - Feed points, VDD and VSS
+     - 736 and 705
+     - 672 and 645
 
 6 Test
 ======
@@ -190,8 +200,11 @@ geranium_jd_shift.sdc  scan shift constraints, written in the same way
 east_pins.txt          east pins of this revision from south to north
 =====================  =====================================================
 
-The README's status names the run the full outline's views were written
-from; views of the second revision follow its sign-off. Liberty views are
+The views were written by ``make views-one`` for each revision: the full
+outline's from run r19's database and sign-off parasitics, the second
+revision's from run n19d's (after the notch filler; record of run n19,
+section 5); ``make views`` after one ``make signoff`` has not
+yet run. Liberty views are
 timing models of the routed block on sign-off's parasitics of their
 corner; the insertion delays above are the own check's figures on the same
 parasitics, not estimates.

@@ -10,13 +10,19 @@
 # (ECO_SPEF_slow, ECO_SPEF_fast), where given, serves the first round
 # instead. The result is written as 5_route of that variant, from which the
 # flow's final report and GDS follow. With ECO_START_ROUND = N, the stage
-# starts at round N from that round's kept database (eco_round_N.odb, copied
-# as 5_route_pre_eco.odb) and SPEF, with the antenna rounds ahead of the
-# timing rounds already done.
+# starts at round N from that round's kept database (eco_round_N.odb) and
+# the SPEF given, with the antenna rounds ahead of the timing rounds
+# already done; make resumes the stage so when a repair step stops.
 
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+set resumed [expr {[info exists ::env(ECO_START_ROUND)] && $::env(ECO_START_ROUND) ne ""}]
+set start [expr {$resumed ? $::env(ECO_START_ROUND) : 1}]
+if {$resumed} {
+  load_design eco_round_${start}.odb 5_route.sdc
+} else {
+  load_design 5_route_pre_eco.odb 5_route.sdc
+}
 
 # The port budgets are read again in round 1, once the branches are
 # balanced on extracted parasitics: sign-off takes each budget from the
@@ -154,6 +160,7 @@ proc ::extract_both {round} {
   foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
+  set ::round_spef [file rootname $spef]
   file delete $spef
 }
 
@@ -694,7 +701,6 @@ proc ::mend_antennas {report} {
 # ----------------------------------------------------------------------------
 
 fix_trunk_cells
-set start [expr {[info exists ::env(ECO_START_ROUND)] && $::env(ECO_START_ROUND) ne "" ? $::env(ECO_START_ROUND) : 1}]
 
 # Diodes load their nets. In run r12 they came after timing repair and left
 # 22 of the 66 slew misses on diode pins, so they now come first.
@@ -757,13 +763,18 @@ for {set round $start} {$round <= $limit} {incr round} {
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
   }
-  # A repair step that stops leaves the round's other steps, its placement
-  # and its routing to go on. The second revision's first ECO run (run n18)
-  # stopped in round 5's repair_design with RSZ-0074 (the global route of
-  # one buffered net reached 3 of its 4 pins), at setup -0.033 ns and with
-  # nothing written. Its second run went on through round 5 this way, and
-  # then stopped at the stage's end, ahead of the fill, with "invoked
-  # return outside of a proc", whose cause is not found.
+  # A repair step that stops ends the session, and make resumes the stage
+  # at this round's start in a new one (eco_resume.txt names the round and
+  # its parasitics). The second revision's first ECO run (run n18) stopped
+  # in round 5's repair_design with RSZ-0074 (the global route of one
+  # buffered net reached 3 of its 4 pins), at setup -0.033 ns and with
+  # nothing written. Its second run caught the error and went on through
+  # round 5, and then stopped at the stage's end, ahead of the fill, with
+  # "invoked return outside of a proc", whose cause is not found. Round 5
+  # taken again in a new session from its kept database (run n19d) had no
+  # such stop and ended at +0.008 ns. In a session resumed at this round,
+  # or with no extraction of its own yet, a stopped step leaves the round's
+  # other steps to go on.
   # The slow-path mender comes after repair, which would otherwise time
   # its new nets without wires and the old ones with their former loads
   # (run n18's trial from round 2 repaired 40 hold misses that this
@@ -775,6 +786,13 @@ for {set round $start} {$round <= $limit} {incr round} {
   }
   foreach step $steps {
     if {[catch {{*}$step} message]} {
+      if {($round != $start || !$resumed) && [info exists ::round_spef]} {
+        set channel [open $::env(RESULTS_DIR)/eco_resume.txt w]
+        puts $channel "ECO_START_ROUND=$round ECO_SPEF_slow=${::round_spef}_slow.spef ECO_SPEF_fast=${::round_spef}_fast.spef"
+        close $channel
+        puts "eco: round $round: [lindex $step 0] stopped ($message); the stage ends, to resume at round $round"
+        exit 3
+      }
       puts "eco: round $round: [lindex $step 0] stopped ($message); the round goes on"
     }
   }

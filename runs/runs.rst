@@ -53,6 +53,9 @@ n18  aa9151f      narrow, routed      -0.743    -66.1     -0.028     0         0
 n18  5e5bfde      narrow, ECO round   -0.033    -0.0      +0.081     .         .    .           92,224
                   5 start (stage
                   stopped at end)
+n19  19f4eca+     narrow, ECO, notch  +0.008    0.0       +0.062     0         0    1.85        92,224
+                  filler, sign-off
+                  (PASS)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -71,6 +74,13 @@ ECO stage, its second the start of the stage's fifth and last round, the
 best state the stage reached; the stage stopped in that round (first
 run) and at its end (second run), so no repaired database exists
 (n18_narrow.rst).
+
+Run n19 (n19_narrow.rst) completed that stage on n18's routed database
+with the files of the commit that lands its record, 19f4eca with the
+changes listed there (19f4eca+ in the table): n19d took round 5 in a
+session of its own and, after the notch filler, passed sign-off; n19e
+ran the stage as the eco recipe runs it and reached n19d's databases
+byte for byte; r19n put the notch filler on r19's result.
 
 2 Records
 =========
@@ -93,3 +103,4 @@ run) and at its end (second run), so no repaired database exists
 * r18_clean.rst
 * r19_clean.rst
 * n18_narrow.rst
+* n19_narrow.rst

@@ -35,9 +35,11 @@ set spine_height_um    770.0
 set core_chains        8
 set length_spread      0.10
 
-# Column of each memory, from the core's west edge (the solution vectors from
-# the east edge, as x2 to x1), its tier and the side its pins face: toward the
-# partner strip across the pocket, or east for the solution vectors.
+# Column of each memory, from the core's west edge, its tier and the side its
+# pins face: toward the partner strip across the pocket, or east for the
+# solution vectors. Every column stays at its x in the second revision,
+# whose strip comes from the east zone alone (Design Specification, section
+# 11); the east zone east of the solution vectors must keep east_zone_um.
 #
 #   memory  edge  x1 (um)  x2 (um)  tier   pins
 set memories {
@@ -53,9 +55,10 @@ set memories {
   9         west  2174.4   2365.8    north  west
   10        west  1404.0   1595.5    south  east
   11        west  2174.4   2365.8    south  west
-  12        east   633.0    824.5    north  east
-  13        east   633.0    824.5    south  east
+  12        west  2755.8   2947.3    north  east
+  13        west  2755.8   2947.3    south  east
 }
+set east_zone_um 150.0
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -206,6 +209,19 @@ foreach inst [$block getInsts] {
 }
 if {$intruders} {
   fail "$intruders standard cells lie within a macro halo"
+}
+
+# the east zone, from the solution vectors' east side to the core's east edge
+set sv_east [$core xMin]
+foreach index {12 13} {
+  if {[dict exists $placed $index]} {
+    set sv_east [expr {max($sv_east, [[[dict get $placed $index] getBBox] xMax])}]
+  }
+}
+set east_zone [expr {([$core xMax] - $sv_east) / double($dbu)}]
+puts [format "east zone %.1f um" $east_zone]
+if {$east_zone < $east_zone_um} {
+  fail [format "the east zone is %.1f um wide, under %.1f um" $east_zone $east_zone_um]
 }
 
 # ----------------------------------------------------------------------------

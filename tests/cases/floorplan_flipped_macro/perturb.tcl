@@ -1,5 +1,6 @@
 # ============================================================================
-# perturb.tcl : placed block with a turned strip and a south pin
+# perturb.tcl : placed block with a turned strip, an SV strip moved east
+#               and a south pin
 # ============================================================================
 
 read_db $::env(ODB)
@@ -12,6 +13,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient R270
     $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SV0 moved east, so that 100 um of east zone are left
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[regexp {g_memory\\?\[12\\?\]} [$inst getName]]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$core xMax] - [$box getDX] - round(100 * [$block getDbUnitsPerMicron])}] [$box yMin]
     $inst setPlacementStatus FIRM
   }
 }

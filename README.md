@@ -12,6 +12,10 @@ level, `geranium_jd`, with 14 SRAM macros.
 
 ## Status
 
+Both revisions are signed off, each from its own runs; release 1.0 is not
+declared, since the one clean `make signoff` of both revisions that it
+needs has not run.
+
 The full outline, `geranium_jd`, is signed off. Run r19
 (runs/r19_clean.rst) is `make signoff` from a clean checkout of commit
 3d8aeb6 with an empty build folder, run once to its end: it gives SIGNOFF
@@ -21,16 +25,21 @@ and final databases, DEF and netlist equal r18's byte for byte
 (runs/r18_clean.rst), on which
 `signoff run signoff/geranium_jd.toml -D variant=r18eco` from the main
 checkout gave SIGNOFF PASS with lock included, and so did the same run
-with `--release` (build/signoff/r18_release, at commit 3d8aeb6). signoff/pending is empty, and runs/signoff.csv holds
-r18's figures (`--record`), which r19 repeats. Figures below come from
-r19 unless a row says otherwise.
+with `--release` (build/signoff/r18_release, at commit 3d8aeb6).
+runs/signoff.csv holds r18's figures (`--record`), which r19 repeats.
 
-The second revision, `geranium_jd_narrow`, is not signed off: its flow
-from r18's netlist and width (run n18, runs/n18_narrow.rst) routed with
-no violation, and its ECO stage reached setup -0.033 ns and hold
-+0.081 ns at the start of its fifth and last round, then stopped without
-writing a repaired database (section "Open"). Release 1.0 is not
-declared.
+The second revision, `geranium_jd_narrow`, is signed off on run n19d
+(runs/n19_narrow.rst): n18's routed database, its ECO stage's fifth round
+taken in a session of its own, then the notch filler, rows, the final
+report and GDS. `signoff run signoff/geranium_jd_narrow.toml` with
+`--record` gave SIGNOFF PASS (29 passed; lock not applicable in the
+clone), and every own check of the second revision passed, each bad case
+failing as it must. Run n19e ran the whole ECO stage as this commit's
+eco recipe runs it: round 5 stopped, the stage resumed at round 5 in a
+new session, and its routed and final databases, DEF and netlist equal
+n19d's byte for byte. runs/signoff.csv holds n19d's figures.
+
+signoff/pending is empty. Figures below name their runs.
 
 Closed:
 
@@ -62,40 +71,49 @@ Closed:
 - Scan: the scan-shift simulation flushes every chain of the routed
   netlist, and the four-state reset simulation shows no unknown control
   output after reset. Each own check fails on its bad input.
-- Hand-off views of r18 (`make views` on its database and sign-off
-  parasitics): GDS, LEF (Metal1 to TopMetal1), Liberty at three corners
-  each written alone, netlist, SPEF, SDC of both modes, east pin order.
-  The pin table of doc/integration.rst is generated from r18's layout.
 - Run r16 (three ECO passes on r14's routing) reached the same state
   earlier in this tree's history and passed every item of every check
   (runs/r16_eco.rst); r18 replaces it as the block of record.
 
+- The second revision on run n19d (runs/n19_narrow.rst): every sign-off
+  check passes (SIGNOFF PASS, 29 passed), setup +0.008 ns at the slow
+  corner and hold +0.062 ns at the fast corner, both modes and every
+  corner; drc and routing clean after the notch filler. Own checks:
+  clk insertion delay 2.732 ns slow and 1.215 ns fast, skew 0.445 and
+  0.229 ns, the earliest memory 0.237 ns ahead of the register mean at
+  slow; pclk 1.068 ns; utilization 47.97%, 48% in whole percent; idle
+  power 3.21% of busy (2.994 of 93.276 mW); static IR drop 0.06% on VDD
+  and 0.07% on VSS; every scan chain flushed; no unknown control output
+  after reset; the east pins in the full outline's order and y on the
+  new edge, west and north pins unchanged; the width derived again from
+  the full outline's final layout and the feed points from its own
+  placement. Each bad case fails as it must.
+- Hand-off views of both revisions (`make views-one`, full outline from
+  r19, second revision from n19d): GDS, LEF (Metal1 to TopMetal1),
+  Liberty at three corners each written alone, netlist, SPEF, SDC of both
+  modes, and the east pin order of both side by side. The pin table of
+  doc/integration.rst is generated from both final layouts.
+
 Open:
 
-- The second revision. Its width comes from r18's final area: 3,210.72 um,
-  a strip of 369.60 um (Design Specification, section 11), committed in
-  the Makefile and derived again from the full outline's final layout by
-  `make narrow-width`; its feed points come from its own placement. Its
-  flow (run n18) placed, built its tree, global-routed with no overflow
-  and routed with no router violation (flow's final report: setup
-  -0.743 ns, hold -0.028 ns). Its ECO stage ran twice on that database
-  and took the same path both times: round starts at setup -1.467,
-  -0.143, -0.118, -0.176 and -0.033 ns. The first run stopped in round 5's
-  repair_design (RSZ-0074, a global route that reached 3 of a net's 4
-  pins); the second, with that step caught, stopped at the stage's end
-  with a Tcl error ("invoked return outside of a proc") whose cause is not
-  found. The worst paths left after round 1 pass single-size gates
-  (o21ai_1, a21oi_1, a22oi_1) that drive long wires at up to 1.8 ns of
-  slew, which the stage's repair did not buffer. A mender for them is in
-  the stage (ECO_SLOW_PATHS=1, off by default), untried: its one trial
-  was stopped for memory before any of its rounds was timed. The second
-  revision's sign-off, own checks, pin order check and views have not run.
 - Release 1.0 is not declared: it needs both revisions signed off from one
-  clean `make signoff`, which now builds both side by side (about six
-  hours on this machine by the stage times of r19 and n18). That target,
-  its second-revision checks (narrow-width, narrow-sources-check, each
-  with its bad case, run once on n18's files) and the two-revision
-  `make views` have not run end to end.
+  clean `make signoff`, then `make views`. By the stage times of r19, n18
+  and n19e this takes about six and a half hours on this machine (the
+  second revision's flow 1 h 15 min from the full outline's placement,
+  its ECO stage 2 h 15 min with the resumed round 5, its sign-off 1 h 30
+  min), and it has not run. Its figures are expected to be r19's and n19d's: n19e
+  shows the second revision's stage reaching n19d's database byte for
+  byte, and the full outline's stage is unchanged except for the notch
+  filler, whose result on r19 (run r19n) is in runs/n19_narrow.rst.
+- The second revision's setup margin is thin (+0.008 ns at the slow
+  corner, 8 ps), and its earliest memory clock is 0.237 ns ahead of the
+  register mean against 0.25 ns.
+- The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
+  help in its trial (run n19m): after repair it sees repair's own
+  estimate, so in round 2 it found no endpoint to mend.
+- The Tcl stop at the end of a session in which repair_design had stopped
+  (RSZ-0074) is not understood; the stage avoids it by resuming the round
+  in a new session.
 
 Not done, and not a row of signoff/pending:
 
@@ -153,33 +171,41 @@ used), removes the wires of every touched net and routes them again.
 Three rounds are planned, with the diodes of the reroutes placed ahead of
 the third; up to two more follow while a round starts with a miss. A net
 still over an antenna ratio gets a buffer halfway to its failing pin.
-Fill, the flow's final report and GDS follow. Runs r11 to r18 record it.
+Each round's start database and SPEF are kept. A repair step that stops
+ends the session, and make resumes the stage at that round's start in a
+new session (the second revision's round 5, runs n18 and n19). After the
+stage, each gap narrower than the layer's spacing between two shapes of
+one net gets a patch of the net's metal (flow/notches.py; run n19d's
+sign-off failed on one such notch on Metal5). Fill, the flow's final
+report and GDS follow. Runs r11 to r19 and n18 to n19 record it.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures
 in the following table. Each figure names the run that produced it: the
 full outline's come from run r19, `make signoff` from a clean checkout of
-commit 3d8aeb6.
+commit 3d8aeb6; the second revision's from run n19d, signed off from a
+clone of commit 19f4eca with this commit's eco recipe, notch filler and
+Makefile (runs/n19_narrow.rst).
 
-| Target | Specification | Full outline, r19 (3d8aeb6) | Second revision | Source |
+| Target | Specification | Full outline, r19 (3d8aeb6) | Second revision, n19d | Source |
 |---|---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | same RTL | bench workload (slot_cycles), r19 sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | -0.033 ns at the ECO stage's last round start (n18), not signed off | sign-off slack; n18 ECO log |
-| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | +0.081 ns there (n18), not signed off | sign-off slack; n18 ECO log |
-| APB clock | 20 ns | no failing pclk path | not run | sign-off slack |
-| Electrical, every corner | no pin over its limit | none | not run | sign-off electrical |
-| Clock slew, typical | at most 150 ps | passes | not run | sign-off clocks |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | not run | own check scan_shift |
-| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | not run | own check on sign-off's SPEF |
-| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | not run | own check |
-| Macro clock advance | at most 0.25 ns | 0.169 ns | not run | own check |
-| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | not run | own check idle_power |
-| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | not run | sign-off ir |
-| Antenna, opens, lvs, drc | none | none | not run | sign-off |
-| Utilization | 43% (full), 48% (second revision) | 43.04% | 48.00% planned (3,210.72 um core) | own check utilization; Design Specification, section 11 |
-| Outline (die) | 1.5:1 at 43% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um planned | r11 area; section 11 |
-| Logic cells | planned 93,000, bar 186,000 | 92,224 | same netlist | sign-off size |
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | 71,628 | bench workload (slot_cycles), each sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | +0.008 ns | sign-off slack |
+| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | +0.062 ns (fast) | sign-off slack |
+| APB clock | 20 ns | no failing pclk path | no failing pclk path | sign-off slack |
+| Electrical, every corner | no pin over its limit | none | none | sign-off electrical |
+| Clock slew, typical | at most 150 ps | passes (146 ps) | passes (146 ps) | sign-off clocks |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | every chain flushed | own check scan_shift |
+| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | 2.732 ns slow, 1.215 ns fast | own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | 0.445 ns slow, 0.229 ns fast | own check |
+| Macro clock advance | at most 0.25 ns | 0.169 ns | 0.237 ns | own check |
+| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | 3.21% (2.994 of 93.276 mW) | own check idle_power |
+| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | 0.06% VDD, 0.07% VSS | sign-off ir |
+| Antenna, opens, lvs, drc | none | none | none | sign-off |
+| Utilization | 43% (full), 48% (second revision) | 43.04% | 47.97% | own check utilization |
+| Outline (die) | 1.5:1 at 43%; second revision: strip off the east edge at 48% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um | sign-off goals; Design Specification, section 11 |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | 92,224 (same netlist) | sign-off size |
 
 ## Documents
 
@@ -206,11 +232,12 @@ project's sign-off.
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | clock tree, routing, fill, final report and GDS |
-| `make eco` | repair on the routed database, final report and GDS |
+| `make eco` | repair on the routed database (resumed at a round whose repair stops), notch filler, final report and GDS |
+| `make notches-case` | the notch filler on its case, and on the case closed |
 | `make signoff` | both revisions side by side to GDS, `signoff run` on each, then every own check and its bad input (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make signoff-full`, `make signoff-narrow` | the same for one revision |
 | `make` | all of that and the hand-off views of both revisions in build/views |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-narrow` | holds each revision's placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make narrow FULL=V` | the second revision from the full outline's variant V, to its ECO stage |
 | `make narrow-width`, `make narrow-sources-check` | the second revision's width and feed points against the full outline's final area and its own placement, each with a `-bad` twin |
