@@ -179,7 +179,27 @@ byte for byte; 6_final.spef differs (not compared further). The stage took
 2 h 15 min (08:24 to 10:39 by its logs), of which the resumed round 5
 and the stage's end 34 min.
 
+The recipe itself (its shell loop, not the flow) ran once with
+``make -o final eco`` and a stand-in for the flow's make: a first
+session that exits with eco_resume.txt was followed by a second one with
+ECO_START_ROUND = 5 and the SPEF named there, then the notch filler (on
+n19d's database), rows and the final report, and make ended with status
+0; with a stand-in that exits 1 and writes no eco_resume.txt, make
+stopped with an error after the first session.
+
 7 r19n: the full outline with the notch filler
 ==============================================
 
-XXX
+The filler ran on a copy of run r19's ECO result (clean checkout of
+3d8aeb6, variant r19n) and found 3 overlapping gaps on Metal2, all on
+net15154 at 1,847.4 to 1,847.6 x 1,003.1 to 1,003.2 um, which r19's
+sign-off had passed. Rows, the final report and GDS followed, then the
+full outline's sign-off (``-D variant=r19n``, folder of its own)::
+
+    SIGNOFF PASS geranium_jd: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+    record     20 of 20 items within 2% of runs/signoff.csv
+
+setup +0.04734 ns, hold +0.07365 ns, wire 9.327 m, 101.66 mW, IR 0.0885%
+and cell area equal r19's to the last digit. The full outline's own
+checks were not run again on r19n.

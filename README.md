@@ -104,7 +104,8 @@ Open:
   min), and it has not run. Its figures are expected to be r19's and n19d's: n19e
   shows the second revision's stage reaching n19d's database byte for
   byte, and the full outline's stage is unchanged except for the notch
-  filler, whose result on r19 (run r19n) is in runs/n19_narrow.rst.
+  filler, which patched 3 Metal2 gaps on r19's result (run r19n): its
+  sign-off gave SIGNOFF PASS with r19's figures to the last digit.
 - The second revision's setup margin is thin (+0.008 ns at the slow
   corner, 8 ps), and its earliest memory clock is 0.237 ns ahead of the
   register mean against 0.25 ns.
