@@ -74,7 +74,6 @@ Closed:
 - Run r16 (three ECO passes on r14's routing) reached the same state
   earlier in this tree's history and passed every item of every check
   (runs/r16_eco.rst); r18 replaces it as the block of record.
-
 - The second revision on run n19d (runs/n19_narrow.rst): every sign-off
   check passes (SIGNOFF PASS, 29 passed), setup +0.008 ns at the slow
   corner and hold +0.062 ns at the fast corner, both modes and every
@@ -101,8 +100,8 @@ Open:
   and n19e this takes about six and a half hours on this machine (the
   second revision's flow 1 h 15 min from the full outline's placement,
   its ECO stage 2 h 15 min with the resumed round 5, its sign-off 1 h 30
-  min), and it has not run. Its figures are expected to be r19's and n19d's: n19e
-  shows the second revision's stage reaching n19d's database byte for
+  min), and it has not run. Its figures are expected to be r19's and
+  n19d's: n19e shows the second revision's stage reaching n19d's database byte for
   byte, and the full outline's stage is unchanged except for the notch
   filler, which patched 3 Metal2 gaps on r19's result (run r19n): its
   sign-off gave SIGNOFF PASS with r19's figures to the last digit.
