@@ -24,7 +24,9 @@ independent: the instances share no signal and no clock gate.
 Each figure below names the run it comes from. A figure that rests on an
 abstract, a typical-only model or the placement estimate says so. The full
 outline's figures come from run r19 and the second revision's from run
-n19d, each signed off; neither is yet the release run (README, status).
+n19d, each signed off; the release run v1 (release 1.0, commit 92e2749)
+built both revisions again to the same databases and gave the same
+figures.
 The power figures are the typical corner's, on the bench's workload.
 
 2 Outline and pins
@@ -200,11 +202,9 @@ geranium_jd_shift.sdc  scan shift constraints, written in the same way
 east_pins.txt          east pins of this revision from south to north
 =====================  =====================================================
 
-The views were written by ``make views-one`` for each revision: the full
-outline's from run r19's database and sign-off parasitics, the second
-revision's from run n19d's (after the notch filler; record of run n19,
-section 5); ``make views`` after one ``make signoff`` has not
-yet run. Liberty views are
+The views of release 1.0 were written by ``make views`` in run v1, after
+its sign-off of both revisions, from that run's databases (equal to those
+of runs r19n and n19d) and sign-off parasitics. Liberty views are
 timing models of the routed block on sign-off's parasitics of their
 corner; the insertion delays above are the own check's figures on the same
 parasitics, not estimates.

@@ -56,6 +56,13 @@ n18  5e5bfde      narrow, ECO round   -0.033    -0.0      +0.081     .         .
 n19  19f4eca+     narrow, ECO, notch  +0.008    0.0       +0.062     0         0    1.85        92,224
                   filler, sign-off
                   (PASS)
+v1   92e2749      release 1.0: make   +0.047    0.0       +0.074     0         0    1.86        92,224
+                  from a clean
+                  checkout, full
+                  outline (PASS)
+v1   92e2749      release 1.0,        +0.008    0.0       +0.062     0         0    1.85        92,224
+                  second revision
+                  (PASS)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -82,6 +89,11 @@ session of its own and, after the notch filler, passed sign-off; n19e
 ran the stage as the eco recipe runs it and reached n19d's databases
 byte for byte; r19n put the notch filler on r19's result.
 
+Run v1 (v1_release.rst) is release 1.0: ``make SIGNOFF_FLAGS=--release``
+from a clean clone of commit 92e2749, both revisions to GDS, sign-off
+with the release bars and lock included, every own check, and the
+hand-off views. Its databases equal r19n's and n19d's byte for byte.
+
 2 Records
 =========
 
@@ -104,3 +116,4 @@ byte for byte; r19n put the notch filler on r19's result.
 * r19_clean.rst
 * n18_narrow.rst
 * n19_narrow.rst
+* v1_release.rst

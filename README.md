@@ -12,32 +12,27 @@ level, `geranium_jd`, with 14 SRAM macros.
 
 ## Status
 
-Both revisions are signed off, each from its own runs; release 1.0 is not
-declared, since the one clean `make signoff` of both revisions that it
-needs has not run.
+Release 1.0 is commit 92e2749. Run v1 (runs/v1_release.rst) is
+`make SIGNOFF_FLAGS=--release` from a clean clone of that commit with an
+empty build folder, run once to its end with nothing changed: both
+revisions from synthesis to GDS, `signoff run --release` on each, every
+own check with its bad input, and the hand-off views of both revisions.
+It gives SIGNOFF PASS for geranium_jd (30 checks passed, lock included)
+and for geranium_jd_narrow (31 passed, lock and frozen included), with
+the release bars, and every own check passes. Its databases, DEF and
+netlists equal those of runs r19n and n19d byte for byte, and its
+sign-off figures equal theirs, so the figures below, which name r19 and
+n19d, are the release's.
 
-The full outline, `geranium_jd`, is signed off. Run r19
-(runs/r19_clean.rst) is `make signoff` from a clean checkout of commit
-3d8aeb6 with an empty build folder, run once to its end: it gives SIGNOFF
-PASS for geranium_jd (29 checks passed; lock not applicable in a clone
-outside the project's folder), and every own check passes. Its routed
-and final databases, DEF and netlist equal r18's byte for byte
-(runs/r18_clean.rst), on which
-`signoff run signoff/geranium_jd.toml -D variant=r18eco` from the main
-checkout gave SIGNOFF PASS with lock included, and so did the same run
-with `--release` (build/signoff/r18_release, at commit 3d8aeb6).
-runs/signoff.csv holds r18's figures (`--record`), which r19 repeats.
-
-The second revision, `geranium_jd_narrow`, is signed off on run n19d
-(runs/n19_narrow.rst): n18's routed database, its ECO stage's fifth round
-taken in a session of its own, then the notch filler, rows, the final
-report and GDS. `signoff run signoff/geranium_jd_narrow.toml` with
-`--record` gave SIGNOFF PASS (29 passed; lock not applicable in the
-clone), and every own check of the second revision passed, each bad case
-failing as it must. Run n19e ran the whole ECO stage as this commit's
-eco recipe runs it: round 5 stopped, the stage resumed at round 5 in a
-new session, and its routed and final databases, DEF and netlist equal
-n19d's byte for byte. runs/signoff.csv holds n19d's figures.
+The full outline, `geranium_jd`, was first signed off by run r19
+(runs/r19_clean.rst), `make signoff` from a clean checkout of commit
+3d8aeb6; r19n added the notch filler's 3 Metal2 patches to r19's result
+and passed sign-off with r19's figures to the last digit. The second
+revision, `geranium_jd_narrow`, was first signed off on run n19d
+(runs/n19_narrow.rst); run n19e showed the eco recipe reaching n19d's
+databases byte for byte. runs/signoff.csv holds r18's and n19d's
+figures (`--record`), which run v1 repeats (record 20 of 20 items
+passed for each revision).
 
 signoff/pending is empty. Figures below name their runs.
 
@@ -48,8 +43,8 @@ Closed:
 - Full-size RTL at four lanes, bit-exact to the model: lock, design, size
   (92,224 logic cells against a bar of 186,000), bench (12 runs, observing
   the ports only), coverage, mutants (two survivors, listed below).
-- Every sign-off check passes on r19 (lock on r18's equal database, from
-  the main checkout): lock, design, size, structure,
+- Every sign-off check passes on r19 and again in the release run v1
+  (lock included there): lock, design, size, structure,
   bench, equiv, crossings, antenna, coverage, placement, grid, parasitics,
   electrical, slack, corners, macros, exceptions, constrained, clocks,
   sdc, routing, power, gatesim, lvs, ir, mutants, rtl, drc, goals and
@@ -87,24 +82,18 @@ Closed:
   new edge, west and north pins unchanged; the width derived again from
   the full outline's final layout and the feed points from its own
   placement. Each bad case fails as it must.
-- Hand-off views of both revisions (`make views-one`, full outline from
-  r19, second revision from n19d): GDS, LEF (Metal1 to TopMetal1),
-  Liberty at three corners each written alone, netlist, SPEF, SDC of both
-  modes, and the east pin order of both side by side. The pin table of
-  doc/integration.rst is generated from both final layouts.
+- Hand-off views of both revisions, written by `make views` in run v1
+  from the release databases and sign-off parasitics: GDS, LEF (Metal1 to
+  TopMetal1), Liberty at three corners each written alone, netlist,
+  SPEF, SDC of both modes, and the east pin order of both side by side.
+  The pin table of doc/integration.rst is generated from both final
+  layouts.
+- Release 1.0 (run v1, commit 92e2749): one clean
+  `make SIGNOFF_FLAGS=--release` of both revisions, 13:03 to 18:00
+  (4 h 57 min), SIGNOFF PASS for each with lock included.
 
 Open:
 
-- Release 1.0 is not declared: it needs both revisions signed off from one
-  clean `make signoff`, then `make views`. By the stage times of r19, n18
-  and n19e this takes about six and a half hours on this machine (the
-  second revision's flow 1 h 15 min from the full outline's placement,
-  its ECO stage 2 h 15 min with the resumed round 5, its sign-off 1 h 30
-  min), and it has not run. Its figures are expected to be r19's and
-  n19d's: n19e shows the second revision's stage reaching n19d's database byte for
-  byte, and the full outline's stage is unchanged except for the notch
-  filler, which patched 3 Metal2 gaps on r19's result (run r19n): its
-  sign-off gave SIGNOFF PASS with r19's figures to the last digit.
 - The second revision's setup margin is thin (+0.008 ns at the slow
   corner, 8 ps), and its earliest memory clock is 0.237 ns ahead of the
   register mean against 0.25 ns.
@@ -185,8 +174,9 @@ The targets of the specification are listed against the measured figures
 in the following table. Each figure names the run that produced it: the
 full outline's come from run r19, `make signoff` from a clean checkout of
 commit 3d8aeb6; the second revision's from run n19d, signed off from a
-clone of commit 19f4eca with this commit's eco recipe, notch filler and
-Makefile (runs/n19_narrow.rst).
+clone of commit 19f4eca with the eco recipe, notch filler and Makefile of
+commit fafe849 (runs/n19_narrow.rst). The release run v1, at commit
+92e2749, gave the same figures for both revisions (runs/v1_release.rst).
 
 | Target | Specification | Full outline, r19 (3d8aeb6) | Second revision, n19d | Source |
 |---|---|---|---|---|
