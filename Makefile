@@ -178,14 +178,15 @@ notches-case:
 STACHECKS   = build/stachecks
 SIGNOFF_OUT = build/signoff/geranium_jd
 CLOCK_ODB  ?= $(SIGNED)/6_final.odb
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+              $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 UTIL_ODB   ?= $(SIGNED)/6_final.odb
 UTIL_LIMIT ?= 43
 
 # The routed block is timed on sign-off's parasitics; with CLOCK_SPEF empty,
 # a placed or clock-tree database is timed on the placement estimate.
 check-clocks:
-	python3 scripts/check_clocks.py $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --jobs 2 --out $(STACHECKS)/clocks
+	python3 scripts/check_clocks.py $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --jobs 3 --out $(STACHECKS)/clocks
 
 # The check must fail on the tree with four delay cells ahead of one memory's
 # clock pin and a clock-path slew limit of 10 ps.
@@ -195,7 +196,7 @@ check-clocks-bad:
 	mkdir -p $(STACHECKS)/bad
 	ODB=$(CLOCK_ODB) BAD_ODB=$(STACHECKS)/bad/clocks.odb $(OPENROAD) $(CLOCK_CASE)/perturb.tcl > $(STACHECKS)/bad/clocks_perturb.log
 	if python3 scripts/check_clocks.py $(STACHECKS)/bad/clocks.odb --extra-sdc $(CLOCK_CASE)/slew.sdc \
-	     --jobs 2 --out $(STACHECKS)/bad/clocks > $(STACHECKS)/bad/clocks.txt; then \
+	     --jobs 3 --out $(STACHECKS)/bad/clocks > $(STACHECKS)/bad/clocks.txt; then \
 	  echo "check_clocks passed a bad clock tree"; exit 1; \
 	fi
 	grep FAIL $(STACHECKS)/bad/clocks.txt | grep -v "ahead of the register mean"

@@ -26,6 +26,23 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# Limits on every pin of the clock network, by corner (Design
+# Specification, section 9.1). Sign-off names its corner in SIGNOFF_ROLE and
+# the clock check in CLOCK_CORNER. The flow loads both corners at once and
+# takes the slow limit.
+set clock_transition [dict create slow 0.30 typical 0.25 fast 0.20]
+set clock_corner     slow
+foreach name {SIGNOFF_ROLE CLOCK_CORNER} {
+  if {[info exists ::env($name)]} {
+    set clock_corner $::env($name)
+  }
+}
+set_max_transition [dict get $clock_transition $clock_corner] -clock_path [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Crossing between clk and pclk
 # ----------------------------------------------------------------------------
 

@@ -487,8 +487,76 @@ run r14 the buffers stood ahead of the gates on the taps' nets, and 8 trunk
 nets left the stage in two pieces. Where a clock net that reaches registers
 or memories still has a slew over 170 ps at the slow corner on the stage's
 first extraction (at most about 143 ps at the typical corner, from the
-ratio of 0.66 to 0.84 between the two on r14's routed block), its driver is
-sized up, or, at sg13g2_buf_16 already, split in two beside itself.
+ratio of 0.66 to 0.84 between the two on r14's routed block), or a clock
+net below the taps has over 0.20 ns at a buffer or gate input, its driver
+is sized up, or, at sg13g2_buf_16 already, split in two beside itself.
+
+The buffers below the taps are sized by their loads. In release 1.0 the
+tree builder chose sg13g2_buf_16 for almost every buffer, and the clock
+network took 40.94 mW of the block's 101.66 mW at the typical corner over
+the workload's busy window (run v1), 38.28 mW of it in 3,013 sg13g2_buf_16.
+A leaf drives at most 8 flip-flops and a short wire (36.6 fF on average,
+79 fF at most, on run v1's slow extraction), which sg13g2_buf_4 drives
+within the leaf target. The cells differ as follows at the typical corner,
+per rising transition, and at the slow corner for a light load.
+
+==============  ===========  ===========  ===============  ================
+Cell            Internal     Input        Intrinsic delay  Slew per fF
+                energy (pJ)  capacitance  slow (ns)        slow (ps)
+                             (fF)
+==============  ===========  ===========  ===============  ================
+sg13g2_buf_2    0.0095       2.6          0.128            2.9
+sg13g2_buf_4    0.018        3.7          0.155            1.4
+sg13g2_buf_8    0.037        8.6          0.128            0.73
+sg13g2_buf_16   0.073        17.0         0.127            0.37
+==============  ===========  ===========  ===============  ================
+
+Each level takes the cell in the following table. The tree builder is
+given sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, with sg13g2_buf_8 at
+each branch root and sg13g2_buf_4 at the leaves, and inserts no dummy
+loads. Once the tree is built and corrected, every buffer below the taps
+is set to the starting cell of its level and goes up one size a round, up
+to sg13g2_buf_16, while a pin on its net is over the sizing target at the
+slow corner, on the placement estimate with clock wires on Metal5. The
+first buffer of each branch stands beside its gate, since a gate can't be
+sized: in run n19d a register file gate 300 um from its first buffer drove
+64 fF and gave that buffer a slew of 0.41 ns.
+
+=================  =======================================  ==============  ===============
+Level              Loads                                    Starting cell   Sizing target
+=================  =======================================  ==============  ===============
+Tap                up to six gates on the trunk             sg13g2_buf_16   trunk plan
+Branch root        up to 8 buffers, beside its gate         sg13g2_buf_8    0.20 ns
+Middle level       up to 8 buffers                          sg13g2_buf_8    0.20 ns
+Leaf               up to 8 registers or a memory            sg13g2_buf_4    0.15 ns
+Split buffer       a share of a net over 8 loads            by its loads    by its loads
+Balance buffer     one gate's clock pin                     sg13g2_buf_2    none
+Dummy load         none                                     none            none
+=================  =======================================  ==============  ===============
+
+Capture, free and memory branches are built and sized by the same rule.
+sg13g2_buf_4 stays at the leaves, where each path meets it once, and
+sg13g2_buf_8 serves every level above, since it switches at least 0.03 ns sooner
+than sg13g2_buf_4 at any load. With sg13g2_buf_4 on every level (run c1)
+each level above the leaves took 0.07 ns more than in run v1, and the
+latest branch came 0.5 ns later. sg13g2_buf_2 is not used in the tree,
+since its delay changes twice as fast with load as sg13g2_buf_4's, which
+would spend skew between the leaves of one branch. Sign-off holds the clock
+pins of registers to 150 ps at the typical corner, which is 0.66 to 0.84 of
+the slow slew on run r14's routed block, so the leaf target of 0.15 ns
+leaves room for the routed wire.
+
+Every pin of the clock network is held to a transition limit in the
+constraints (set_max_transition -clock_path) at each corner: 0.30 ns slow,
+0.25 ns typical and 0.20 ns fast. The slow limit stands 14% above run v1's
+worst routed pin (0.263 ns, on a trunk tap that drives seven gates). The
+targets hold the pins below the taps to 0.20 ns at the slow corner, and a
+trunk pin, whose slew its buffer sets, came to 0.64 of its slow slew at the
+fast corner and at most 0.84 at the typical corner, so the tree built to
+the slow corner meets the typical and fast limits. The clock check reads
+the slew at every pin of the clock network (buffers, gates and clock pins
+of registers and memories) on sign-off's parasitics, at each corner and
+in each mode, and fails where a pin is over its corner's limit.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns over every clock
 pin of a clock, registers and macros alike, at every corner. A macro's clock
@@ -532,6 +600,32 @@ the always-on units, the feed, the awake tap and its subtree and leakage
 remain. From the r12 idle window these take about 1.5 mW (the register file
 0.7 mW, the slot writer 0.1 mW, the feed and awake subtree about 0.5 mW),
 about 2% of full load. The second revision must hold the same ratio.
+
+Busy power, at the typical corner over the workload's busy window, must be
+at most 85 mW on each revision. In release 1.0 it was 101.66 mW on the full
+outline (run v1): 40.94 mW in the clock network, 33.25 mW sequential,
+20.36 mW combinational and 7.11 mW in the memories. The sizing rule of
+section 9.1 is expected to save about 20 mW, all of it in the clock
+network, as derived in the following table from run v1's power by
+instance. Internal power scales with the new cell's energy, and switching
+power with the driven net's capacitance once the loads' input capacitance
+is that of the new cells.
+
+==========================  ======  =============  ============  ================
+Buffers (run v1)            Count   v1 (mW)        New cell      Expected (mW)
+==========================  ======  =============  ============  ================
+Leaves                      1,626   18.92          sg13g2_buf_4  8.46
+Middle levels               970     12.69          sg13g2_buf_8  6.10 to 7.11
+Branch roots                130     1.98           sg13g2_buf_8  1.16 to 1.30
+Split buffers               46      1.15           sg13g2_buf_8  0.96
+Trunk and others            35      1.62           unchanged     1.62
+Dummy loads                 1,270   3.03           none          0
+Sum                                 39.39                        18.30 to 19.45
+==========================  ======  =============  ============  ================
+
+The clock network then takes about 21 mW and the block about 81 mW. More
+balance buffers ahead of the gates, which the slower leaves may need, add
+about 1 mW.
 
 The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps
 north-south. The block's supply pins are its TopMetal1 straps, and no shape

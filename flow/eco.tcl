@@ -283,7 +283,10 @@ proc ::balance_branches {} {
 # loads see more than 170 ps at the slow corner (at most 143 ps typical) is
 # sized up one step, or split in two where it is a buffer at its largest
 # size. r14 had 3 pins at 158.9 ps typical, on the sequencer's
-# solution-vector request branch. Trunk nets are left as they are.
+# solution-vector request branch. A buffer or gate input below the taps is
+# held to 0.20 ns at the slow corner, the sizing target of the tree
+# (Design Specification, section 9.1), which keeps it within the fast
+# corner's transition limit. Trunk nets are left as they are.
 proc ::next_size {master} {
   if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] || $size >= 16} {
     return ""
@@ -293,31 +296,37 @@ proc ::next_size {master} {
 }
 
 proc ::clock_slew {} {
-  set limit 0.170e-9
   set sized 0
   set kept  {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
     set driver ""
     set worst  0.0
+    set over   0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set driver $inst
         continue
       }
-      # only the registers' and memories' pins count, not the tree's own
-      if {[regexp {^sg13g2_(buf|inv|slgcp|antenna)} [[$inst getMaster] getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_antenna} $master]} continue
+      set limit [expr {[regexp {^sg13g2_(buf|inv|slgcp)} $master] ? 0.200e-9 : 0.170e-9}]
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL" || $pin eq ""} continue
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew * 1e-9 > $worst} {
+      if {$slew eq ""} continue
+      if {$slew * 1e-9 > $worst} {
         set worst [expr {$slew * 1e-9}]
+      }
+      if {$slew * 1e-9 > $limit} {
+        set over 1
       }
     }
     # a clock net over the fanout limit of 8 is split as well
     set crowded [expr {[llength [real_loads $net]] > 8}]
-    if {$driver eq "" || ($worst <= $limit && !$crowded)} continue
+    if {$driver eq "" || (!$over && !$crowded)} continue
+    if {[regexp {^clk_trunk_} [$driver getName]]} continue
     set master [[$driver getMaster] getName]
     set bigger [next_size $master]
     set worst_ns [format %.3f [expr {$worst * 1e9}]]

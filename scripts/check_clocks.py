@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT    = Path(__file__).resolve().parent.parent
 MODES   = ["func", "shift"]
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typical", "fast"]
 CLOCKS  = ["clk", "pclk"]
 
 
@@ -57,7 +57,7 @@ def judge(mode, corner, code, log):
 def main():
     parser = argparse.ArgumentParser(description="clock insertion, skew and slew in every mode and corner")
     parser.add_argument("odb")
-    parser.add_argument("--spef", nargs=2, metavar=("SLOW", "FAST"), help="parasitics of the routed layout")
+    parser.add_argument("--spef", nargs=3, metavar=("SLOW", "TYPICAL", "FAST"), help="parasitics of the routed layout")
     parser.add_argument("--extra-sdc", help="constraints read after the mode's own")
     parser.add_argument("--out", default="build/stachecks/clocks")
     parser.add_argument("--jobs", type=int, default=2)
@@ -89,7 +89,7 @@ def main():
     for problem in problems:
         print(problem if problem.startswith("FAIL: ") else f"FAIL: {problem}")
     print()
-    print(f"{'clock':6s} {'mode':6s} {'corner':6s} {'regs':>6s} {'macros':>6s} {'insertion_ns':>12s} {'skew_ns':>8s} "
+    print(f"{'clock':6s} {'mode':6s} {'corner':7s} {'regs':>6s} {'macros':>6s} {'insertion_ns':>12s} {'skew_ns':>8s} "
           f"{'macro_offset_ns':>16s} {'slew_ns':>10s} {'slew_limit':>10s}  verdict")
     for row in sorted(table, key=lambda row: (CLOCKS.index(row.split()[0]), row.split()[1], row.split()[2])):
         print(row)

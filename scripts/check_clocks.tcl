@@ -23,6 +23,7 @@ proc fail {text} {
 #   corner  cells                 memories
 set corners {
   slow      slow_1p08V_125C       slow_1p08V_125C
+  typical   typ_1p20V_25C         typ_1p20V_25C
   fast      fast_1p32V_m40C       fast_1p32V_m55C
 }
 foreach {name cells memories} $corners {
@@ -32,7 +33,7 @@ foreach {name cells memories} $corners {
   }
 }
 if {![info exists cell_corner]} {
-  error "CORNER must be slow or fast"
+  error "CORNER must be slow, typical or fast"
 }
 
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -99,7 +100,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
   set parasitics "SPEF [file tail $::env(SPEF)], [llength $missing] loaded drivers unannotated"
 } else {
+  # clock wires on Metal5, as the tree was built
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_wire_rc -clock -layer Metal5
   estimate_parasitics -placement
   set parasitics "placement estimate"
   set missing {}
@@ -127,6 +130,7 @@ proc ::set_max_transition {args} {
 }
 
 set ::clock_tree_built 1
+set ::env(CLOCK_CORNER) $corner
 source constraints/$mode.sdc
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
@@ -301,8 +305,11 @@ foreach clock [lsort [dict keys $sinks]] {
   if {[dict exists $worst_slew $clock]} {
     lassign [dict get $worst_slew $clock] slew at
     set slew_text [format %.3f $slew]
+    puts [format "  %s %s %s: worst slew %.3f ns at %s" $clock $mode $corner $slew $at]
   }
-  if {[dict exists $slew_limits $clock]} {
+  if {![dict exists $slew_limits $clock]} {
+    fail "$clock $mode $corner: the constraints set no clock-path slew limit"
+  } else {
     set limit_text [format %.3f [dict get $slew_limits $clock]]
     if {[dict exists $slew_over $clock]} {
       fail [format "%s %s %s: %d clock-network pins are above the slew limit %s ns, the worst %.3f ns at %s" \
@@ -311,7 +318,7 @@ foreach clock [lsort [dict keys $sinks]] {
   }
 
   set verdict [expr {$failures == $before ? "PASS" : "FAIL"}]
-  lappend rows [format "%-6s %-6s %-6s %6d %6d %12.3f %8.3f %16s %10s %10s  %s" \
+  lappend rows [format "%-6s %-6s %-7s %6d %6d %12.3f %8.3f %16s %10s %10s  %s" \
     $clock $mode $corner [llength $registers] [llength $macros] $insertion $skew $offset_text $slew_text $limit_text $verdict]
 }
 
@@ -336,7 +343,7 @@ if {[llength $ideal]} {
 # ----------------------------------------------------------------------------
 
 puts ""
-puts [format "%-6s %-6s %-6s %6s %6s %12s %8s %16s %10s %10s  %s" \
+puts [format "%-6s %-6s %-7s %6s %6s %12s %8s %16s %10s %10s  %s" \
   clock mode corner regs macros insertion_ns skew_ns macro_offset_ns slew_ns slew_limit verdict]
 puts [join $rows \n]
 puts ""

@@ -298,6 +298,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The buffers are sized again after the tree is built (post_cts.tcl). The
+# builder's dummy loads are left out: in run c2 they took 3.1 mW of the
+# clock network's 20.7 mW on the placement estimate, as load on the nets
+# that they balance.
 # Clock nets above the leaves route on Metal5 and TopMetal1, so the tree is
 # built against Metal5's resistance, not the platform's blend of layers.
 # Each memory gate's branch is one tree (-no_insertion_delay): in run r09 the
@@ -311,8 +315,10 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load \
   -apply_ndr none \
   -no_insertion_delay \
   -repair_clock_nets \

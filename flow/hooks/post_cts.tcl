@@ -208,6 +208,97 @@ set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock buffer sizing
+# ----------------------------------------------------------------------------
+
+# Buffers below the taps are sized by their loads (Design Specification,
+# section 9.1). A clock gate can't be sized, so the first buffer of its
+# branch stands beside it and drives the branch's wire: in run n19d a
+# register file gate 300 um from its first buffer saw 0.41 ns of slew.
+set roots_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [input_iterms $gated]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_buf_} [[$root getMaster] getName]]} continue
+  lassign [iterm_xy [$inst findITerm GCLK]] x y
+  lassign [iterm_xy [lindex $loads 0]] root_x root_y
+  if {abs($x - $root_x) + abs($y - $root_y) < 20} continue
+  $root setLocation [expr {round($x / 0.48) * 480}] [expr {round($y / 3.78) * 3780}]
+  incr roots_moved
+}
+puts "clock sizing: $roots_moved branch roots moved beside their gates"
+
+# A leaf, whose loads are registers or memories, starts at sg13g2_buf_4 and a
+# buffer that drives the tree's own inputs at sg13g2_buf_8. Each goes up a
+# size a round while a pin on its net is over the target at the slow
+# corner: 0.15 ns at register and memory clock pins, 0.20 ns at the tree's
+# own inputs. sg13g2_buf_8 switches at least 0.03 ns sooner than sg13g2_buf_4 at any
+# load, and in run c1, with sg13g2_buf_4 on every level, each level above
+# the leaves took 0.07 ns more than in run v1 and the latest branch came
+# 0.5 ns later. sg13g2_buf_2 is left out, since its delay changes twice as
+# fast with load, which would spend skew between the leaves of one branch.
+# Trunk buffers keep their size.
+proc ::drives_tree {inst} {
+  foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sized_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [regexp {^clk_trunk_} [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in $clock_sizes} {
+      lappend sized_buffers $inst
+    }
+  }
+}
+foreach inst $sized_buffers {
+  set start [expr {[drives_tree $inst] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  $inst swapMaster [[ord::get_db] findMaster $start]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set raised 0
+  foreach inst $sized_buffers {
+    set over 0
+    foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
+      set load   [$iterm getInst]
+      set target [expr {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] ? 0.20 : 0.15}]
+      set pin    [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $target} {
+        set over 1
+        break
+      }
+    }
+    if {!$over} continue
+    set index [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$index < [llength $clock_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]]
+      incr raised
+    }
+  }
+  puts "clock sizing, round $round: $raised buffers sized up"
+  if {$raised == 0} break
+}
+set counts [dict create]
+foreach inst $sized_buffers {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "clock sizing: [llength $sized_buffers] buffers, [lsort -stride 2 [dict get $counts]]"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
