@@ -33,7 +33,7 @@ set_timing_derate -late  1.05 -net_delay
 # Specification, section 9.1). Sign-off names its corner in SIGNOFF_ROLE and
 # the clock check in CLOCK_CORNER. The flow loads both corners at once and
 # takes the slow limit.
-set clock_transition [dict create slow 0.30 typical 0.25 fast 0.20]
+set clock_transition [dict create slow 0.29 typical 0.25 fast 0.20]
 set clock_corner     slow
 foreach name {SIGNOFF_ROLE CLOCK_CORNER} {
   if {[info exists ::env($name)]} {

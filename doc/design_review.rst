@@ -258,3 +258,57 @@ clock feed (shorter, never longer, since the root stays east of the clk
 pin), the drop on the Metal1 rails fed from one end (about 0.25 mV against
 21.6 mV) and the supply of the SV strips were recomputed and found
 consistent.
+
+6 Clock buffer sizing
+=====================
+
+The buffer sizing rule, the clock transition limits and the power estimate
+(Design Specification, sections 9.1 and 9.2) were reviewed against the
+requirements alone, after the tree-stage trials c1 to c4 and before any
+routing run. The review worked through a leaf of 8 flip-flops 60 um apart,
+a gate driving its branch, the memory branches and macro advance, hold at
+the fast corner and the second revision, with figures from the kit's
+Liberty tables. Its findings are listed in the following table, with the
+fix now in the Design Specification and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Leaves were sized on Metal5's wire, but leaf nets route on Metal2 and Metal3. A leaf of 8 flip-flops at a 60 um pitch read 0.11 ns on that estimate and stayed sg13g2_buf_4, and routes at 0.17 to 0.20 ns at the slow corner. At a 90 um pitch the routed leaf reaches 0.173 ns at the typical corner, over sign-off's 150 ps. The ECO stage would size such a leaf up after the balance, moving its registers by about 0.1 ns.
+     - serious
+     - Leaves are sized on the platform's clock wire with the slow corner's capacitance scale (1.12), the levels above on Metal5.
+     - check_clocks at every corner on sign-off's parasitics; sign-off clocks (150 ps at typical)
+   * - S2
+     - A trunk pin at 0.299 ns passes a slow limit of 0.30 ns and, at a typical-to-slow ratio of 0.84, is 0.251 ns at the typical corner, over its limit of 0.25 ns.
+     - minor
+     - The slow limit is 0.29 ns, which gives 0.244 ns typical and 0.186 ns fast at the measured ratios.
+     - check_clocks at the slow, typical and fast corners
+   * - S3
+     - sg13g2_buf_8 was said to switch at least 0.03 ns sooner than sg13g2_buf_4 at any load. At 1 fF the rising gap is 0.026 ns at the slow corner and 0.012 ns at the fast corner, and a falling edge shows none.
+     - minor
+     - The text gives the gap at the loads of the upper levels (0.047 ns at 30 fF, slow corner).
+     - none needed (text)
+   * - S4
+     - With its first buffer beside it, a gate drives 9.9 fF and takes 0.226 ns at the slow corner with a clock slew of 0.19 ns, over the budget's 0.20 ns for the unit gate.
+     - minor
+     - The unit gate is budgeted at 0.23 ns (total 2.93 ns against 3.0 ns).
+     - check_clocks insertion delay on sign-off's parasitics
+
+The review recomputed and found consistent the cell table of section 9.1,
+the gate's slew with its first buffer beside it and the need for that
+rule (a first buffer 300 um away gives 0.41 ns, as run n19d showed), the
+memory clock and its hold (at a clock slew of about 0.056 ns the A_DIN
+hold is 1.065 ns, under the 1.11 ns of section 8), the macro advance of
+the second revision (about 0.242 ns against 0.25 ns), its insertion
+(about 2.87 ns) and skew (about 0.535 ns), hold within a branch at the
+fast corner (0.065 ns needed against 0.166 ns allowed; between branches
+hold repair closes it as in release 1.0), the per-corner limits for buffer
+and gate inputs, and the power table of section 9.2 (a block of 80.6 to
+81.7 mW, 82.7 mW with 1 mW of balance buffers).

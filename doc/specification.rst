@@ -517,7 +517,10 @@ each branch root and sg13g2_buf_4 at the leaves, and inserts no dummy
 loads. Once the tree is built and corrected, every buffer below the taps
 is set to the starting cell of its level and goes up one size a round, up
 to sg13g2_buf_16, while a pin on its net is over the sizing target at the
-slow corner, on the placement estimate with clock wires on Metal5. The
+slow corner on the placement estimate. The leaves are sized first, on the
+platform's clock wire (2.49 ohm and 0.145 fF per um) with the capacitance
+of the slow corner's extraction (1.12), since leaf nets route on Metal2 and
+Metal3. The levels above are sized on Metal5, which carries them. The
 first buffer of each branch stands beside its gate, since a gate can't be
 sized: in run n19d a register file gate 300 um from its first buffer drove
 64 fF and gave that buffer a slew of 0.41 ns.
@@ -536,8 +539,9 @@ Dummy load         none                                     none            none
 
 Capture, free and memory branches are built and sized by the same rule.
 sg13g2_buf_4 stays at the leaves, where each path meets it once, and
-sg13g2_buf_8 serves every level above, since it switches at least 0.03 ns sooner
-than sg13g2_buf_4 at any load. With sg13g2_buf_4 on every level (run c1)
+sg13g2_buf_8 serves every level above, since it switches sooner than
+sg13g2_buf_4 at the loads of those levels (0.047 ns sooner at 30 fF, slow
+corner, 0.1 ns input slew). With sg13g2_buf_4 on every level (run c1)
 each level above the leaves took 0.07 ns more than in run v1, and the
 latest branch came 0.5 ns later. sg13g2_buf_2 is not used in the tree,
 since its delay changes twice as fast with load as sg13g2_buf_4's, which
@@ -547,13 +551,14 @@ the slow slew on run r14's routed block, so the leaf target of 0.15 ns
 leaves room for the routed wire.
 
 Every pin of the clock network is held to a transition limit in the
-constraints (set_max_transition -clock_path) at each corner: 0.30 ns slow,
-0.25 ns typical and 0.20 ns fast. The slow limit stands 14% above run v1's
+constraints (set_max_transition -clock_path) at each corner: 0.29 ns slow,
+0.25 ns typical and 0.20 ns fast. The slow limit stands 10% above run v1's
 worst routed pin (0.263 ns, on a trunk tap that drives seven gates). The
-targets hold the pins below the taps to 0.20 ns at the slow corner, and a
-trunk pin, whose slew its buffer sets, came to 0.64 of its slow slew at the
-fast corner and at most 0.84 at the typical corner, so the tree built to
-the slow corner meets the typical and fast limits. The clock check reads
+targets hold the pins below the taps to 0.20 ns at the slow corner. A
+trunk pin, whose slew its buffer sets, comes to at most 0.84 of its slow
+slew at the typical corner and 0.64 at the fast corner, which is 0.244 and
+0.186 ns at the slow limit, so the tree built to the slow corner meets the
+typical and fast limits. The clock check reads
 the slew at every pin of the clock network (buffers, gates and clock pins
 of registers and memories) on sign-off's parasitics, at each corner and
 in each mode, and fails where a pin is over its corner's limit.
@@ -565,7 +570,9 @@ insertion delay is budgeted by level in the following table, at the slow
 corner from the clock paths of run r12 with the root gate added, and at the
 fast corner at the ratio that r12 measured (0.46). The last column gives the
 latest path of run r13 after routing (a lane register, slow corner, the
-kit's extraction with capacitance times 1.12).
+kit's extraction with capacitance times 1.12). The unit gate is budgeted
+at its delay with a slew of 0.19 ns at its clock pin, driving its first
+buffer beside it (9.9 fF).
 
 =============================  ==========  ==========  ==========  ====================================
 Level                          Slow (ns)   Fast (ns)   r13 slow    Contents
@@ -574,9 +581,9 @@ Pin to root                    0.45        0.21        0.43        port, pin buf
 Root gate                      0.25        0.12        0.26        root or awake gate
 Trunk                          1.10        0.51        0.98        root buffer and four H levels
 Tap to unit gate               0.35        0.16        0.19        tap level, balance buffers
-Unit gate                      0.20        0.09        0.36        sg13g2_slgcp_1
+Unit gate                      0.23        0.11        0.36        sg13g2_slgcp_1
 Gate subtree                   0.55        0.25        0.89        lane: four buffer levels
-Total                          2.90        1.34        3.11        limit 3.0 ns
+Total                          2.93        1.36        3.11        limit 3.0 ns
 =============================  ==========  ==========  ==========  ====================================
 
 In run r13 the lanes broke the budget: a lane gate clocked 1,183

@@ -236,12 +236,12 @@ puts "clock sizing: $roots_moved branch roots moved beside their gates"
 # buffer that drives the tree's own inputs at sg13g2_buf_8. Each goes up a
 # size a round while a pin on its net is over the target at the slow
 # corner: 0.15 ns at register and memory clock pins, 0.20 ns at the tree's
-# own inputs. sg13g2_buf_8 switches at least 0.03 ns sooner than sg13g2_buf_4 at any
-# load, and in run c1, with sg13g2_buf_4 on every level, each level above
-# the leaves took 0.07 ns more than in run v1 and the latest branch came
-# 0.5 ns later. sg13g2_buf_2 is left out, since its delay changes twice as
-# fast with load, which would spend skew between the leaves of one branch.
-# Trunk buffers keep their size.
+# own inputs. Above the leaves sg13g2_buf_8 is used for its lower delay: in
+# run c1, with sg13g2_buf_4 on every level, each level above the leaves
+# took 0.07 ns more than in run v1 and the latest branch came 0.5 ns later.
+# sg13g2_buf_2 is left out, since its delay changes twice as fast with
+# load, which would spend skew between the leaves of one branch. Trunk
+# buffers keep their size.
 proc ::drives_tree {inst} {
   foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
     if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
@@ -252,45 +252,64 @@ proc ::drives_tree {inst} {
 }
 
 set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set sized_buffers {}
+set leaves {}
+set uppers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [regexp {^clk_trunk_} [$net getName]]} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in $clock_sizes} {
-      lappend sized_buffers $inst
-    }
-  }
-}
-foreach inst $sized_buffers {
-  set start [expr {[drives_tree $inst] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  $inst swapMaster [[ord::get_db] findMaster $start]
-}
-
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set raised 0
-  foreach inst $sized_buffers {
-    set over 0
-    foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
-      set load   [$iterm getInst]
-      set target [expr {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] ? 0.20 : 0.15}]
-      set pin    [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
-      if {[get_property $pin slew_max] > $target} {
-        set over 1
-        break
+      if {[drives_tree $inst]} {
+        lappend uppers $inst
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      } else {
+        lappend leaves $inst
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
       }
     }
-    if {!$over} continue
-    set index [lsearch $clock_sizes [[$inst getMaster] getName]]
-    if {$index < [llength $clock_sizes] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]]
-      incr raised
-    }
   }
-  puts "clock sizing, round $round: $raised buffers sized up"
-  if {$raised == 0} break
 }
+
+proc ::size_clock_buffers {buffers label} {
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach inst $buffers {
+      set over 0
+      foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
+        set load   [$iterm getInst]
+        set target [expr {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] ? 0.20 : 0.15}]
+        set pin    [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $target} {
+          set over 1
+          break
+        }
+      }
+      if {!$over} continue
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {$index < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr raised
+      }
+    }
+    puts "clock sizing, $label round $round: $raised buffers sized up"
+    if {$raised == 0} break
+  }
+}
+
+# Leaf nets route on Metal2 and Metal3, not Metal5, so the leaves are sized
+# on the platform's clock wire, with the capacitance of the slow corner's
+# extraction (1.12). On Metal5 alone a leaf of 8 flip-flops 60 um apart
+# reads 0.11 ns and routes at up to 0.19 ns at the slow corner (Design
+# Review, finding S1). The levels above are sized on Metal5, which carries
+# them.
+set_wire_rc -clock -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * 1.12}]
+size_clock_buffers $leaves leaf
+set_wire_rc -clock -layer Metal5
+size_clock_buffers $uppers upper
+
+set sized_buffers [concat $leaves $uppers]
 set counts [dict create]
 foreach inst $sized_buffers {
   dict incr counts [[$inst getMaster] getName]

@@ -116,11 +116,6 @@ Not done, and not a row of signoff/pending:
 - The channel estimator of the plan, a sign-add correlator, leaves about
   3.8% symbol errors in the 24-code workload with neighbors at -10 dB, for
   fixed and floating point alike (the model's report).
-- A further change is ready on branch unit-stop and not landed: the core
-  clock stops at the unit gates instead of a root gate, which takes one
-  clock gate off every clock path. Its RTL passes the bench, and its
-  routed branches reached 2.648 ns on the same extraction (r14: 2.757 ns);
-  it costs about 1.3 mW of idle power for the running trunk.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
