@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
+.PHONY: all synth floorplan place cts route final eco signoff views clock-power check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -237,6 +237,20 @@ idle-power-bad:
 	fi
 	grep FAIL $(STACHECKS)/bad/idle_power.txt
 	while read -r line; do grep -qE "$$line" $(STACHECKS)/bad/idle_power.txt || { echo "missing: $$line"; exit 1; }; done < $(IDLE_CASE)/expected.txt
+
+# Busy power by group and clock cell on a tree-stage or routed database,
+# with the activity of a sign-off run of the same netlist; only clock
+# buffers may differ from that run's netlist. With POWER_SPEF empty the
+# database is read on the placement estimate.
+POWER_ODB  ?= $(RESULTS)/4_cts.odb
+POWER_SPEF ?=
+ACTIVITY   ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+clock-power:
+	mkdir -p $(STACHECKS)
+	ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(ACTIVITY) OUT=$(STACHECKS)/clock_power.txt \
+	  $(OPENROAD) scripts/clock_power.tcl
+	cat $(STACHECKS)/clock_power.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -109,3 +109,13 @@ reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ig
 [[retimed]]
 registers = ["u_midamble_estimator.u_correlator.acc_re*", "u_midamble_estimator.u_correlator.acc_im*"]
 reason    = "synthesis widens the accumulator memories by 16, so the flip-flop names index a flattened word, not the RTL's slot"
+
+# Busy power at the typical corner over the workload's busy window, and the
+# clock network's share of it (Design Specification, section 9.2)
+[[goal]]
+figure = "power_mw"
+max    = 85
+
+[[goal]]
+figure = "clock_share_pct"
+value  = "clock_power_mw / power_mw * 100"

@@ -130,3 +130,13 @@ reason    = "synthesis widens the accumulator memories by 16, so the flip-flop n
 [[goal]]
 figure = "die_area_um2"
 max    = 7779507
+
+# Busy power at the typical corner over the workload's busy window, and the
+# clock network's share of it (Design Specification, section 9.2)
+[[goal]]
+figure = "power_mw"
+max    = 85
+
+[[goal]]
+figure = "clock_share_pct"
+value  = "clock_power_mw / power_mw * 100"

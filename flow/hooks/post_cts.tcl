@@ -306,6 +306,61 @@ proc ::size_clock_buffers {buffers label} {
 # them.
 set_wire_rc -clock -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * 1.12}]
 size_clock_buffers $leaves leaf
+
+# A leaf still over its target at sg13g2_buf_16 is held by its wire, not
+# its driver: its loads are halved along their longer spread, and the far
+# half gets a buffer of its own beside the first, on the same input net. In
+# run c5 the sequencer's solution-vector request leaves (seven registers
+# along a macro's pin edge) read 0.27 ns at the slow corner.
+estimate_parasitics -placement
+set leaf_splits {}
+foreach inst $leaves {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  set net   [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  set loads [input_iterms $net]
+  if {[llength $loads] < 2 || [llength [input_iterms $input]] >= 8} continue
+  set worst 0.0
+  set items {}
+  foreach iterm $loads {
+    set pin   [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend items [list $iterm {*}[iterm_xy $iterm]]
+  }
+  if {$worst <= 0.15} continue
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  lassign [iterm_xy [$inst findITerm X]] x y
+  set sorted [lsort -real -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  set near   [lrange $sorted 0 [expr {$half - 1}]]
+  set far    [lrange $sorted $half end]
+  set here   [expr {$axis == 1 ? $x : $y}]
+  if {abs([lindex $near 0 $axis] - $here) > abs([lindex $far end $axis] - $here)} {
+    lassign [list $far $near] near far
+  }
+  set cx 0.0
+  set cy 0.0
+  foreach item $far {
+    set cx [expr {$cx + [lindex $item 1] / [llength $far]}]
+    set cy [expr {$cy + [lindex $item 2] / [llength $far]}]
+  }
+  regsub -all {[^A-Za-z0-9_]} "clksplit_[$net getName]_far" _ name
+  set copy [clock_buffer $name $input [lmap item $far {lindex $item 0}] $cx $cy]
+  $copy swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+  lappend leaf_splits $copy
+}
+if {[llength $leaf_splits]} {
+  lappend leaves {*}$leaf_splits
+  foreach inst $leaves {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+  }
+  size_clock_buffers $leaves leaf
+}
+puts "clock sizing: [llength $leaf_splits] leaves split"
 set_wire_rc -clock -layer Metal5
 size_clock_buffers $uppers upper
 

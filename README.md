@@ -224,6 +224,7 @@ project's sign-off.
 | `make` | all of that and the hand-off views of both revisions in build/views |
 | `make check-floorplan`, `make check-floorplan-narrow` | holds each revision's placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make clock-power POWER_ODB=D ACTIVITY=A` | busy power by group and clock cell of database D with a sign-off run's activity A, on the placement estimate or `POWER_SPEF` |
 | `make narrow FULL=V` | the second revision from the full outline's variant V, to its ECO stage |
 | `make narrow-width`, `make narrow-sources-check` | the second revision's width and feed points against the full outline's final area and its own placement, each with a `-bad` twin |
 | `make pin-table` | the pin table of both revisions for doc/integration.rst |
