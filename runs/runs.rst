@@ -63,6 +63,12 @@ v1   92e2749      release 1.0: make   +0.047    0.0       +0.074     0         0
 v1   92e2749      release 1.0,        +0.008    0.0       +0.062     0         0    1.85        92,224
                   second revision
                   (PASS)
+c1   4be4f2b-     tree stage trial    +0.051    0.0       +0.078     .         .    1.76        92,224
+c2   4be4f2b-     tree stage trial    +0.051    0.0       +0.076     .         .    .           92,224
+c3   4be4f2b-     tree stage trial    +0.049    0.0       +0.077     .         .    1.74        92,224
+c4   4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .    1.74        92,224
+c5   ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
+c6   03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -117,3 +123,4 @@ hand-off views. Its databases equal r19n's and n19d's byte for byte.
 * n18_narrow.rst
 * n19_narrow.rst
 * v1_release.rst
+* c6_clock_sizing.rst
