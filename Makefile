@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views clock-power check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
+.PHONY: all synth floorplan place cts route final eco signoff views clock-power full-outline full-outline-case check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -170,6 +170,26 @@ notches-case:
 	sed 's/2165.490 1471.990$$/2165.490 1472.000/' $(NOTCH_CASE)/shapes.txt > $(STACHECKS)/bad/notches_closed.txt
 	python3 flow/notches.py --shapes $(STACHECKS)/bad/notches_closed.txt --spacing 0.21 > $(STACHECKS)/bad/notches_closed.out
 	if [ -s $(STACHECKS)/bad/notches_closed.out ]; then echo "notches found a gap in the closed case"; exit 1; fi
+
+# The full outline's core at 43% and 1.5:1 on the site grid, from a final
+# layout's area (Design Specification, section 10). Its case is run v1's
+# final area; with the macros' line cut it must fail.
+OUTLINE_CASE = tests/cases/full_outline
+
+full-outline:
+	mkdir -p $(STACHECKS)
+	ODB=$(SIGNED)/6_final.odb LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(STACHECKS)/utilization_outline.txt
+	python3 scripts/full_outline.py $(STACHECKS)/utilization_outline.txt -v
+
+full-outline-case:
+	mkdir -p $(STACHECKS)/bad
+	python3 scripts/full_outline.py $(OUTLINE_CASE)/utilization.txt > $(STACHECKS)/bad/outline.txt
+	diff $(OUTLINE_CASE)/expected.txt $(STACHECKS)/bad/outline.txt
+	grep -v '^macros' $(OUTLINE_CASE)/utilization.txt > $(STACHECKS)/bad/utilization_cut.txt
+	if python3 scripts/full_outline.py $(STACHECKS)/bad/utilization_cut.txt 2> $(STACHECKS)/bad/outline_cut.txt; then \
+	  echo "full_outline passed a report without macros"; exit 1; \
+	fi
+	grep -x "FAIL: .*: 0 lines for macros, not one" $(STACHECKS)/bad/outline_cut.txt
 
 # ----------------------------------------------------------------------------
 # Clocks, utilization and idle power
