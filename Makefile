@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views clock-power full-outline full-outline-case check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
+.PHONY: all synth floorplan place cts route final eco signoff views clock-power full-outline full-outline-case full-sources full-sources-check full-sources-check-bad check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -191,6 +191,29 @@ full-outline-case:
 	fi
 	grep -x "FAIL: .*: 0 lines for macros, not one" $(STACHECKS)/bad/outline_cut.txt
 
+# IR feed points of the full outline's grid, from its placement: written
+# into the sign-off configuration by full-sources, and compared with the
+# committed file at sign-off by full-sources-check.
+FULL_SOURCES = signoff/power_sources.toml
+
+full-sources: $(PLACED)
+	ODB=$< OUT=$(FULL_SOURCES) $(OPENROAD) scripts/power_sources.tcl
+
+full-sources-check:
+	mkdir -p $(STACHECKS)
+	ODB=$(PLACED) OUT=$(STACHECKS)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	diff $(FULL_SOURCES) $(STACHECKS)/power_sources.toml > $(STACHECKS)/power_sources.diff || \
+	  { echo "FAIL: $(FULL_SOURCES) differs from the feed points of this placement (make full-sources)"; exit 1; }
+	echo "full-sources-check: PASS"
+
+# The comparison must fail with one feed point moved.
+full-sources-check-bad:
+	sed '0,/"TopMetal1", 61.48,/s//"TopMetal1", 62.48,/' $(STACHECKS)/power_sources.toml > $(STACHECKS)/power_sources_bad.toml
+	if diff $(FULL_SOURCES) $(STACHECKS)/power_sources_bad.toml > $(STACHECKS)/power_sources_bad.diff; then \
+	  echo "the feed point comparison passed a moved point"; exit 1; \
+	fi
+	grep -c '^>' $(STACHECKS)/power_sources_bad.diff | grep -qx 1
+
 # ----------------------------------------------------------------------------
 # Clocks, utilization and idle power
 # ----------------------------------------------------------------------------
@@ -300,6 +323,9 @@ OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-powe
 
 signoff-full: eco
 	status=0; \
+	for check in full-sources-check full-sources-check-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	done; \
 	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
