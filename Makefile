@@ -360,6 +360,9 @@ NARROW_SIGNOFF  = build/signoff/geranium_jd_narrow
 # two differ.
 NARROW_CORE_WIDTH = 3210.72
 
+# The full outline's core height, which the second revision keeps
+FULL_CORE_HEIGHT := $(shell awk '$$1 == "export" && $$2 == "CORE_HEIGHT" { print $$4 }' flow/config.mk)
+
 .PHONY: narrow narrow-place narrow-width narrow-width-bad narrow-sources narrow-sources-check \
         narrow-sources-check-bad check-floorplan-narrow pin-order pin-order-bad pin-table
 
@@ -391,12 +394,12 @@ narrow-width:
 	mkdir -p $(NARROW_WORK)
 	ODB=$(FULL_SIGNED)/6_final.odb LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
 	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
-	  --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
+	  --height $(FULL_CORE_HEIGHT) --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
 
 # The check must fail when the flow's width is one site narrower.
 narrow-width-bad:
 	if python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
-	     --expect $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) - 0.48 }') > /dev/null 2> $(NARROW_WORK)/width_bad.txt; then \
+	     --height $(FULL_CORE_HEIGHT) --expect $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) - 0.48 }') > /dev/null 2> $(NARROW_WORK)/width_bad.txt; then \
 	  echo "narrow_outline passed a width one site off"; exit 1; \
 	fi
 	grep -E "^FAIL: the flow's core width [0-9.]+ um is not the $(NARROW_CORE_WIDTH) um derived" $(NARROW_WORK)/width_bad.txt
