@@ -69,6 +69,7 @@ c3   4be4f2b-     tree stage trial    +0.049    0.0       +0.077     .         .
 c4   4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .    1.74        92,224
 c5   ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
 c6   03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
+c7   see record   tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -100,6 +101,11 @@ from a clean clone of commit 92e2749, both revisions to GDS, sign-off
 with the release bars and lock included, every own check, and the
 hand-off views. Its databases equal r19n's and n19d's byte for byte.
 
+Runs c1 to c7 (c7_clock_sizing.rst) are trials of the clock buffer
+sizing at the tree stage alone, on run v1's placed database, each from the
+working tree ahead of commit 4be4f2b (4be4f2b- in the table) or from the
+commit named; their timing is the placement estimate after repair.
+
 2 Records
 =========
 
@@ -123,4 +129,4 @@ hand-off views. Its databases equal r19n's and n19d's byte for byte.
 * n18_narrow.rst
 * n19_narrow.rst
 * v1_release.rst
-* c6_clock_sizing.rst
+* c7_clock_sizing.rst

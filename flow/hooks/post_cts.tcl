@@ -298,12 +298,13 @@ proc ::size_clock_buffers {buffers label} {
   }
 }
 
-# Leaf nets route on Metal2 and Metal3, not Metal5, so the leaves are sized
-# on the platform's clock wire, with the capacitance of the slow corner's
-# extraction (1.12). On Metal5 alone a leaf of 8 flip-flops 60 um apart
+# Every level is sized on the platform's clock wire, with the capacitance
+# of the slow corner's extraction (1.12), not on Metal5. Leaf nets route on
+# Metal2 and Metal3: on Metal5 alone a leaf of 8 flip-flops 60 um apart
 # reads 0.11 ns and routes at up to 0.19 ns at the slow corner (Design
-# Review, finding S1). The levels above are sized on Metal5, which carries
-# them.
+# Review, finding S1). Sized on Metal5, 21 branch roots of run r20 at
+# sg13g2_buf_8 read 0.20 to 0.35 ns on the ECO stage's first extraction,
+# and the stage sized them up after the branches were balanced.
 set_wire_rc -clock -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * 1.12}]
 size_clock_buffers $leaves leaf
 
@@ -361,8 +362,8 @@ if {[llength $leaf_splits]} {
   size_clock_buffers $leaves leaf
 }
 puts "clock sizing: [llength $leaf_splits] leaves split"
-set_wire_rc -clock -layer Metal5
 size_clock_buffers $uppers upper
+set_wire_rc -clock -layer Metal5
 
 set sized_buffers [concat $leaves $uppers]
 set counts [dict create]

@@ -1,12 +1,12 @@
 .. ============================================================================
-.. c6_clock_sizing.rst : clock buffer sizing trials at the tree stage
+.. c7_clock_sizing.rst : clock buffer sizing trials at the tree stage
 .. ============================================================================
 
 =========================================
-c1 to c6 Clock buffer sizing, tree stage
+c1 to c7 Clock buffer sizing, tree stage
 =========================================
 
-.. image:: c6_clock_sizing.png
+.. image:: c7_clock_sizing.png
 
 1 Cause and fix
 ===============
@@ -17,14 +17,14 @@ sg13g2_buf_16, because the tree builder was given sg13g2_buf_8 and
 sg13g2_buf_16 and chose the larger almost everywhere. A leaf of run v1
 drives 6.3 loads and 36.6 fF on average.
 
-Six trials ran the clock tree stage alone on run v1's placed database
+Seven trials ran the clock tree stage alone on run v1's placed database
 (3_place.odb of both revisions, unchanged), each with the flow's 8
 threads, and were judged on the placement estimate with clock wires on
 Metal5: power by scripts/clock_power.tcl with sign-off's activity of
 run v1, and the clock check of the commit that lands this record. Runs c1
 to c3 used the working tree ahead of commit 4be4f2b with the changes
-named below, c4 is commit 4be4f2b's flow, c5 commit ec75edd's and c6
-commit 03803cd's.
+named below, c4 is commit 4be4f2b's flow, c5 commit ec75edd's, c6
+commit 03803cd's and c7 that of the commit that lands this record.
 
 * c1: the builder as in 1.0, then a sizing step that starts every buffer
   below the taps at sg13g2_buf_4 and sizes it up while a pin on its net
@@ -39,7 +39,10 @@ commit 03803cd's.
   slow corner's capacitance scale (Design Review, finding S1), the levels
   above on Metal5.
 * c6: c5, with a leaf still over its target at sg13g2_buf_16 split by
-  location.
+  location. Runs r20 and n20 route this tree.
+* c7: c6, with the levels above the leaves sized on the platform's clock
+  wire as well, since on r20's first extraction 21 branch roots sized on
+  Metal5 read 0.20 to 0.35 ns at the slow corner.
 
 In c1 to c3 every level above the leaves took 0.07 ns more than in v1
 (0.224 against 0.152 ns a stage for the middle levels), and the branch
@@ -51,7 +54,9 @@ the nets they balance, and the skew without them was no worse. Sizing the
 leaves on the leaf wire (c5) raised 57 leaves once and 13 twice, and left
 every figure of c4 within 0.004 mW and 1 ps, since the leaves are
 clusters within 60 um. c6 split the one full-outline leaf that stayed
-over its target at sg13g2_buf_16 (two on the second revision).
+over its target at sg13g2_buf_16 (two on the second revision). c7 sized
+42 more buffers above the leaves up (55 sg13g2_buf_16 in all against 22),
+for 0.24 mW.
 
 2 Result
 ========
@@ -60,27 +65,29 @@ The figures are listed in the following table, full outline, from
 4_1_cts.odb after repair. Sign-off power is estimated as run v1's
 101.66 mW plus the change on this estimate.
 
-=====================  =======  =======  =======  =======  =======  =======  =======
-Figure                 v1 tree  c1       c2       c3       c4       c5       c6
-=====================  =======  =======  =======  =======  =======  =======  =======
-clock network (mW)     39.76    21.81    20.69    17.60    18.07    18.07    18.08
-sequential (mW)        33.17    32.93    32.93    32.95    32.96    32.96    32.96
-combinational (mW)     19.14    19.16    19.14    19.16    19.13    19.13    19.12
-memories (mW)          6.98     6.98     6.98     6.98     6.98     6.98     6.98
-total (mW)             99.05    80.88    79.74    76.68    77.14    77.14    77.14
-sign-off estimate      101.66   83.49    82.35    79.29    79.75    79.75    79.75
-insertion, slow (ns)   2.568    3.020    3.047    3.034    2.594    2.594    2.594
-skew, slow (ns)        0.386    0.477    0.460    0.450    0.447    0.447    0.447
-memory advance (ns)    0.040    0.035    0.059    0.049    0.002    0.002    0.002
-worst slew, slow (ns)  0.394    0.274    0.274    0.274    0.273    0.273    0.250
-setup after repair     +0.050   +0.051   +0.051   +0.049   +0.050   +0.050   +0.050
-=====================  =======  =======  =======  =======  =======  =======  =======
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
+Figure                 v1 tree  c1       c2       c3       c4       c5       c6       c7
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
+clock network (mW)     39.76    21.81    20.69    17.60    18.07    18.07    18.08    18.32
+sequential (mW)        33.17    32.93    32.93    32.95    32.96    32.96    32.96    32.96
+combinational (mW)     19.14    19.16    19.14    19.16    19.13    19.13    19.12    19.12
+memories (mW)          6.98     6.98     6.98     6.98     6.98     6.98     6.98     6.98
+total (mW)             99.05    80.88    79.74    76.68    77.14    77.14    77.14    77.37
+sign-off estimate      101.66   83.49    82.35    79.29    79.75    79.75    79.75    79.98
+insertion, slow (ns)   2.568    3.020    3.047    3.034    2.594    2.594    2.594    2.583
+skew, slow (ns)        0.386    0.477    0.460    0.450    0.447    0.447    0.447    0.442
+memory advance (ns)    0.040    0.035    0.059    0.049    0.002    0.002    0.002    0.046
+worst slew, slow (ns)  0.394    0.274    0.274    0.274    0.273    0.273    0.250    0.249
+setup after repair     +0.050   +0.051   +0.051   +0.049   +0.050   +0.050   +0.050   +0.051
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
 
 Clock cells by size on the full outline (placement estimate)::
 
     v1 tree   buf_16 3,008 (37.16 mW)  buf_8 178  buf_2 323  inverters 890 (dummy loads)
     c4        buf_16 54 (1.56 mW)      buf_8 617 (5.51 mW)  buf_4 2,135 (9.49 mW)
               buf_2 357 (1.10 mW)      no dummy loads
+    c7        buf_16 88 (2.23 mW)      buf_8 583 (4.99 mW)  buf_4 2,136 (9.50 mW)
+              buf_2 378 (1.17 mW)      no dummy loads
 
 The second revision's tree stage on run v1's narrow placement gave a clock
 network of 18.16 mW with the flow of c4 and 18.13 mW with that of c6,

@@ -102,7 +102,12 @@ Open:
   estimate, so in round 2 it found no endpoint to mend.
 - The Tcl stop at the end of a session in which repair_design had stopped
   (RSZ-0074) is not understood; the stage avoids it by resuming the round
-  in a new session.
+  in a new session. Run n18's log shows the stop (`invoked "return"
+  outside of a proc`, at line 752 of the stage's script as it ran) after
+  both antenna checks had printed and before the fill: in the search for
+  unrouted nets or at the fill step. The script has no top-level return
+  there, so the stop comes from a command run after the caught error; it
+  was not reproduced.
 
 Not done, and not a row of signoff/pending:
 
