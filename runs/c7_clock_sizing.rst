@@ -24,7 +24,7 @@ Metal5: power by scripts/clock_power.tcl with sign-off's activity of
 run v1, and the clock check of the commit that lands this record. Runs c1
 to c3 used the working tree ahead of commit 4be4f2b with the changes
 named below, c4 is commit 4be4f2b's flow, c5 commit ec75edd's, c6
-commit 03803cd's and c7 that of the commit that lands this record.
+commit 03803cd's and c7 commit 5339e03's.
 
 * c1: the builder as in 1.0, then a sizing step that starts every buffer
   below the taps at sg13g2_buf_4 and sizes it up while a pin on its net

@@ -69,7 +69,7 @@ c3   4be4f2b-     tree stage trial    +0.049    0.0       +0.077     .         .
 c4   4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .    1.74        92,224
 c5   ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
 c6   03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
-c7   see record   tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
+c7   5339e03      tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
