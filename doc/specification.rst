@@ -673,6 +673,28 @@ which is 1.855 mm2 (runs record r11). With the macros' 1.820 mm2, 43% gives
 On the site grid (0.48 x 3.78 um) the core is 3,580.32 x 2,385.18 um
 (8.540 mm2, 43.0%). The spine grows to 816 um and the east zone by 70 um.
 
+The sized clock tree of section 9.1 frees about 100,000 um2, so release
+1.0's core would hold the block at 41.88%, 42% in whole percent, and the
+outline is derived again in the same way (scripts/full_outline.py) from
+the final layout of run r20, the sized tree routed through its ECO stage
+on release 1.0's core::
+
+    standard cells   1,752,521.7 um2
+    antenna diodes       3,881.0 um2
+    macros           1,819,903.6 um2
+    sum              3,576,306.3 um2   (41.88% of 3,580.32 x 2,385.18 um)
+    core at 43%      3,576,306.3 / 0.43 = 8,316,991.4 um2
+    at 1.5:1         3,532.07 x 2,354.71 um
+    site grid        7,358 sites x 0.48 = 3,531.84 um,
+                     623 rows x 3.78 = 2,354.94 um (42.999%)
+    die              3,552.00 x 2,377.62 um = 8,445,306 um2
+
+The die stays within the locked maximum of 8,669,500 um2. The tiers keep
+their strips, so the spine shrinks to 786 um, and the narrower core takes
+its 48 um from the east zone, which narrows to 584.3 um. The west columns,
+the access gap and every pin keep their positions from the core's
+south-west corner, as they did when release 1.0's outline grew.
+
 Utilization is measured on the final layout as the area of the standard
 cells, antenna diodes and macros over the core area, without fill, decap
 and tap cells. The requirement gives it in whole percent, and the outline
@@ -696,10 +718,10 @@ x (um)           North tier    South tier    Pocket logic
 1,224-1,404      access gap    access gap    APB bridge, clock trunk
 1,404-2,366      FG0, FG1      FG2, FG3      crossbar, lanes at the mouth
 2,756-2,947      SV0           SV1           captures
-2,947-3,580      east zone     east zone     symbol output
+2,947-3,532      east zone     east zone     symbol output
 ===============  ============  ============  ==========================
 
-The spine, 816 um tall at the full outline, holds the estimator in the west,
+The spine, 786 um tall at the full outline, holds the estimator in the west,
 the register file and sequencer at the access gap, the lanes with the
 reciprocal square root at their centre in front of the FG pockets, and the
 symbol output in the east. The rx pins sit on the west edge and the sym pins
@@ -713,9 +735,12 @@ for capture registers only.
 The second revision keeps the frozen netlist and removes a strip from the
 east edge so that utilization is 48%. The width is taken from the full
 outline's final area (standard cells, antenna diodes and macros, as the
-utilization is measured) by scripts/narrow_outline.py, with the core
-height of 2,385.18 um kept, and rounded up to the 0.48 um site grid so
-that the revision stays at or below 48%. On the final layout of run r18::
+utilization is measured) by scripts/narrow_outline.py, with the full
+outline's core height kept, and rounded up to the 0.48 um site grid so
+that the revision stays at or below 48%. Release 1.0's width came from the
+final layout of run r18, as follows. Release 1.1's is derived in the same
+way from the final layout of its new full outline (section 10), which is
+not built yet::
 
     standard cells   1,851,823.8 um2
     antenna diodes       3,924.5 um2

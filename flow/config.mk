@@ -55,8 +55,8 @@ export REMOVE_ABC_BUFFERS     = 1
 
 # Core at 43% of the placed cell and macro area, 1.5:1, on the site grid
 # (0.48 x 3.78 um); derived in the Design Specification, section 10
-export CORE_WIDTH  ?= 3580.32
-export CORE_HEIGHT ?= 2385.18
+export CORE_WIDTH  ?= 3531.84
+export CORE_HEIGHT ?= 2354.94
 export CORE_X0     = 10.08
 export CORE_Y0     = 11.34
 sum = $(shell awk 'BEGIN { printf "%.2f", ($(1) + 0) }')

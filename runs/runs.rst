@@ -70,6 +70,10 @@ c4   4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .
 c5   ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
 c6   03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
 c7   5339e03      tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
+r20  03803cd      sized tree, ECO     +0.038    0.0       +0.075     0         0    1.75        92,224
+                  on 1.0's outline
+n20  03803cd      narrow, ECO round   +0.029    0.0       +0.051     0         0    .           92,224
+                  4 start (stopped)
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -106,6 +110,9 @@ sizing at the tree stage alone, on run v1's placed database, each from the
 working tree ahead of commit 4be4f2b (4be4f2b- in the table) or from the
 commit named; their timing is the placement estimate after repair.
 
+Runs r20 and n20 (r20_routed.rst) route trial c6's tree on release 1.0's
+outlines; their timing is the ECO stage's own extraction, not sign-off's.
+
 2 Records
 =========
 
@@ -130,3 +137,4 @@ commit named; their timing is the placement estimate after repair.
 * n19_narrow.rst
 * v1_release.rst
 * c7_clock_sizing.rst
+* r20_routed.rst

@@ -12,31 +12,63 @@ level, `geranium_jd`, with 14 SRAM macros.
 
 ## Status
 
-Release 1.0 is commit 92e2749. Run v1 (runs/v1_release.rst) is
-`make SIGNOFF_FLAGS=--release` from a clean clone of that commit with an
-empty build folder, run once to its end with nothing changed: both
-revisions from synthesis to GDS, `signoff run --release` on each, every
-own check with its bad input, and the hand-off views of both revisions.
-It gives SIGNOFF PASS for geranium_jd (30 checks passed, lock included)
-and for geranium_jd_narrow (31 passed, lock and frozen included), with
-the release bars, and every own check passes. Its databases, DEF and
-netlists equal those of runs r19n and n19d byte for byte, and its
-sign-off figures equal theirs, so the figures below, which name r19 and
-n19d, are the release's.
+Release 1.0, commit 92e2749, is the signed-off release. `make
+SIGNOFF_FLAGS=--release` from a clean clone of that commit, with an empty
+build folder and nothing else running, rebuilds it: run v1
+(runs/v1_release.rst) did so once, both revisions from synthesis to GDS,
+`signoff run --release` on each, every own check with its bad input, and
+the hand-off views of both revisions. It gives SIGNOFF PASS for
+geranium_jd (30 checks passed, lock included) and for geranium_jd_narrow
+(31 passed, lock and frozen included), with the release bars, and every
+own check passes. Its databases, DEF and netlists equal those of runs
+r19n and n19d byte for byte, and its sign-off figures equal theirs, so
+the figures below that name r19 and n19d are release 1.0's. The full
+outline was first signed off by run r19 (runs/r19_clean.rst), with r19n
+adding the notch filler's 3 Metal2 patches, and the second revision by run
+n19d (runs/n19_narrow.rst). runs/signoff.csv holds r18's and n19d's
+figures (`--record`), which run v1 repeats.
 
-The full outline, `geranium_jd`, was first signed off by run r19
-(runs/r19_clean.rst), `make signoff` from a clean checkout of commit
-3d8aeb6; r19n added the notch filler's 3 Metal2 patches to r19's result
-and passed sign-off with r19's figures to the last digit. The second
-revision, `geranium_jd_narrow`, was first signed off on run n19d
-(runs/n19_narrow.rst); run n19e showed the eco recipe reaching n19d's
-databases byte for byte. runs/signoff.csv holds r18's and n19d's
-figures (`--record`), which run v1 repeats (record 20 of 20 items
-passed for each revision).
+HEAD is open: release 1.1, which sizes the clock tree to its loads so that
+busy power is at most 85 mW on each revision with every target of 1.0
+unchanged, is not built or signed off yet. At HEAD:
+
+- Done: the buffer sizing rule and the clock transition limits (0.29,
+  0.25 and 0.20 ns at the slow, typical and fast corners) in the Design
+  Specification, section 9.1, and the expected power in section 9.2
+  (about 81 mW); their design review, whose four findings are fixed
+  (doc/design_review.rst, section 6); the limits in constraints/clocks.sdc;
+  check_clocks at all three corners against them, failing where a pin is
+  over or no limit is set; the tree built to the rule (flow/hooks); busy
+  power at most 85 mW as a goal of both sign-off configurations, with the
+  clock network's share; the full outline's feed points checked against
+  its placement as the second revision's are.
+- Trials c1 to c7 at the tree stage (runs/c7_clock_sizing.rst): on the
+  placement estimate with run v1's activity, the clock network falls from
+  39.76 to 18.32 mW on the full outline, about 80 mW for the block at
+  sign-off, with the insertion delay and skew of release 1.0's tree.
+- Runs r20 and n20 (runs/r20_routed.rst) route commit 03803cd's tree on
+  release 1.0's outlines. Both routed with no violation, and r20's ECO
+  stage ended at setup +0.038 ns and hold +0.075 ns on its own
+  extraction. Neither was signed off.
+- The sized tree frees about 100,000 um2: run r20's final layout holds
+  41.88% of release 1.0's core. The full outline is derived again from it
+  (scripts/full_outline.py; Design Specification, section 10): core
+  3,531.84 x 2,354.94 um at 42.999%, die 3,552.00 x 2,377.62 um, in
+  flow/config.mk, with the feed points of its grid in
+  signoff/power_sources.toml.
+- Open: on r20's final layout the clock skew at the slow corner is
+  0.699 ns against 0.6 ns (the lane branches late, insertion 2.967 ns),
+  on the stage's extraction; trial c7's sizing of the upper levels on the
+  platform's wire and the ECO stage's step order are the next measures.
+  The full outline on its new core is not built yet. The second
+  revision's strip is then derived from that build's final layout, and
+  both revisions are rebuilt, signed off and released. Until then the
+  second revision's width at HEAD is release 1.0's, which its width check
+  at sign-off fails on the new full outline.
 
 signoff/pending is empty. Figures below name their runs.
 
-Closed:
+Closed in release 1.0:
 
 - Specification, interface and review tables (doc/), bit-true model with a
   floating-point reference, and eight generated bench cases.
@@ -97,6 +129,13 @@ Open:
 - The second revision's setup margin is thin (+0.008 ns at the slow
   corner, 8 ps), and its earliest memory clock is 0.237 ns ahead of the
   register mean against 0.25 ns.
+- Release 1.1 (see Status): new outlines for both revisions, their
+  builds and sign-off, and the release run.
+- The ECO stage's first round balances the clock branches before it
+  sizes up clock drivers over their slew limit on the extraction; in run
+  r20 it sized 27 drivers after the balance, which moves their branches
+  earlier. Swapping the two steps waits until r20's stage has ended, so
+  that one run reads one version of the script.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
   help in its trial (run n19m): after repair it sees repair's own
   estimate, so in round 2 it found no endpoint to mend.
@@ -177,6 +216,8 @@ commit 3d8aeb6; the second revision's from run n19d, signed off from a
 clone of commit 19f4eca with the eco recipe, notch filler and Makefile of
 commit fafe849 (runs/n19_narrow.rst). The release run v1, at commit
 92e2749, gave the same figures for both revisions (runs/v1_release.rst).
+These are release 1.0's figures; busy power at most 85 mW is release
+1.1's goal, and release 1.1 has no signed-off figures yet.
 
 | Target | Specification | Full outline, r19 (3d8aeb6) | Second revision, n19d | Source |
 |---|---|---|---|---|
@@ -190,6 +231,8 @@ commit fafe849 (runs/n19_narrow.rst). The release run v1, at commit
 | Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | 2.732 ns slow, 1.215 ns fast | own check on sign-off's SPEF |
 | Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | 0.445 ns slow, 0.229 ns fast | own check |
 | Macro clock advance | at most 0.25 ns | 0.169 ns | 0.237 ns | own check |
+| Busy power, typical corner | at most 85 mW (release 1.1) | 101.66 mW | 101.49 mW | sign-off power |
+| Clock network power | reported | 40.94 mW (40.3% of busy) | 41.16 mW (40.6%) | sign-off power |
 | Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | 3.21% (2.994 of 93.276 mW) | own check idle_power |
 | Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | 0.06% VDD, 0.07% VSS | sign-off ir |
 | Antenna, opens, lvs, drc | none | none | none | sign-off |
