@@ -98,12 +98,25 @@ in signoff/power_sources.toml are written from it.
 3 Open
 ======
 
-The skew at the slow corner misses its limit on r20. Trial c7 sizes the
-levels above the leaves on the platform's clock wire, which on r20's
-extraction would have taken the 21 branch roots to sg13g2_buf_16 ahead of
-the balance; whether that, the ECO stage's balance run after its slew
-sizing, or a tighter balance closes the skew is to be shown on the new
-outline's build. n20 was stopped in its end steps (antenna rounds and fill
+The skew at the slow corner misses its limit on r20. The latest path,
+to lane 3's root[24], against run v1's on sign-off's slow SPEF::
+
+    level                                  r20 cell  r20 (ns)  v1 cell  v1 (ns)
+    gate g_gate[1]                         slgcp_1   0.350     slgcp_1  0.374
+    clkbuf_0 (4 loads)                     buf_8     0.209     buf_16   0.178
+    clkbuf_2_1_0 (4 loads, 147 fF)         buf_8     0.236     buf_16   0.182
+    clkbuf_4_5__f (4 loads, 157 fF)        buf_8     0.240     buf_16   0.161
+    clkbuf_leaf_2 (5 registers)            buf_4     0.246     buf_16   0.188
+    register clock pin                               11.018             10.811
+
+The middle levels of the lane branches drive about 150 fF of wire at
+sg13g2_buf_8 with a slew of 0.14 to 0.15 ns, inside their target of
+0.20 ns, but each takes 0.05 to 0.08 ns more than sg13g2_buf_16, so a
+slew target alone does not hold the branch's delay. Trial c7 sizes the
+levels above the leaves on the platform's clock wire, which moves the
+branch roots but not these middle levels. A tighter target above the
+leaves, or a rule on each level's delay, and the ECO stage's balance run
+after its slew sizing are the measures to try on the new outline's build. n20 was stopped in its end steps (antenna rounds and fill
 after round 4, which started at setup +0.029 ns and hold +0.051 ns) to
 leave the cores to r20 and to the integration test; its database at the
 start of round 4 is kept. Neither run was signed off, so its power,

@@ -58,8 +58,10 @@ unchanged, is not built or signed off yet. At HEAD:
   signoff/power_sources.toml.
 - Open: on r20's final layout the clock skew at the slow corner is
   0.699 ns against 0.6 ns (the lane branches late, insertion 2.967 ns),
-  on the stage's extraction; trial c7's sizing of the upper levels on the
-  platform's wire and the ECO stage's step order are the next measures.
+  on the stage's extraction. The lanes' middle levels at sg13g2_buf_8
+  meet their slew target on about 150 fF of wire but take 0.05 to 0.08 ns
+  a level more than sg13g2_buf_16 did, so the sizing rule needs a tighter
+  target or a delay rule above the leaves (runs/r20_routed.rst).
   The full outline on its new core is not built yet. The second
   revision's strip is then derived from that build's final layout, and
   both revisions are rebuilt, signed off and released. Until then the
