@@ -99,7 +99,8 @@ in signoff/power_sources.toml are written from it.
 ======
 
 The skew at the slow corner misses its limit on r20. The latest path,
-to lane 3's root[24], against run v1's on sign-off's slow SPEF::
+to lane 3's root[24], on r20's last slow extraction and on run v1's
+sign-off slow SPEF, with each level's delay::
 
     level                                  r20 cell  r20 (ns)  v1 cell  v1 (ns)
     gate g_gate[1]                         slgcp_1   0.350     slgcp_1  0.374
