@@ -517,10 +517,12 @@ each branch root and sg13g2_buf_4 at the leaves, and inserts no dummy
 loads. Once the tree is built and corrected, every buffer below the taps
 is set to the starting cell of its level and goes up one size a round, up
 to sg13g2_buf_16, while a pin on its net is over the sizing target at the
-slow corner on the placement estimate. The leaves are sized first, on the
+slow corner on the placement estimate. Every level is sized on the
 platform's clock wire (2.49 ohm and 0.145 fF per um) with the capacitance
 of the slow corner's extraction (1.12), since leaf nets route on Metal2 and
-Metal3. The levels above are sized on Metal5, which carries them. The
+Metal3, and in run r20 21 branch roots sized on Metal5 read 0.20 to
+0.35 ns on the ECO stage's first extraction. The leaves are sized first,
+then the levels above them. The
 first buffer of each branch stands beside its gate, since a gate can't be
 sized: in run n19d a register file gate 300 um from its first buffer drove
 64 fF and gave that buffer a slew of 0.41 ns.
@@ -529,13 +531,23 @@ sized: in run n19d a register file gate 300 um from its first buffer drove
 Level              Loads                                    Starting cell   Sizing target
 =================  =======================================  ==============  ===============
 Tap                up to six gates on the trunk             sg13g2_buf_16   trunk plan
-Branch root        up to 8 buffers, beside its gate         sg13g2_buf_8    0.20 ns
-Middle level       up to 8 buffers                          sg13g2_buf_8    0.20 ns
+Branch root        up to 8 buffers, beside its gate         sg13g2_buf_8    0.12 ns
+Middle level       up to 8 buffers                          sg13g2_buf_8    0.12 ns
 Leaf               up to 8 registers or a memory            sg13g2_buf_4    0.15 ns
 Split buffer       a share of a net over 8 loads            by its loads    by its loads
 Balance buffer     one gate's clock pin                     sg13g2_buf_2    none
 Dummy load         none                                     none            none
 =================  =======================================  ==============  ===============
+
+The target above the leaves holds each level's delay as well as its slew.
+In run r20, sized to 0.20 ns there, the lane branches' middle levels drove
+about 150 fF at sg13g2_buf_8 with 0.14 to 0.15 ns of slew but took 0.236
+to 0.240 ns a level, against 0.161 to 0.182 ns at sg13g2_buf_16 in run
+v1, and the skew at the slow corner came to 0.699 ns against its limit of
+0.6 ns. At 0.12 ns such a level goes to sg13g2_buf_16, while a level with
+a short wire stays at sg13g2_buf_8. The ECO stage sizes clock drivers up
+before it balances the branches, so that the balance reads the sized
+tree's arrivals.
 
 Capture, free and memory branches are built and sized by the same rule.
 sg13g2_buf_4 stays at the leaves, where each path meets it once, and
@@ -554,7 +566,9 @@ Every pin of the clock network is held to a transition limit in the
 constraints (set_max_transition -clock_path) at each corner: 0.29 ns slow,
 0.25 ns typical and 0.20 ns fast. The slow limit stands 10% above run v1's
 worst routed pin (0.263 ns, on a trunk tap that drives seven gates). The
-targets hold the pins below the taps to 0.20 ns at the slow corner. A
+targets hold the pins below the taps to 0.15 ns (registers and memories)
+and 0.12 ns (the tree's own inputs) at the slow corner on the estimate,
+and the ECO stage holds them to 0.17 and 0.20 ns on the extraction. A
 trunk pin, whose slew its buffer sets, comes to at most 0.84 of its slow
 slew at the typical corner and 0.64 at the fast corner, which is 0.244 and
 0.186 ns at the slow limit, so the tree built to the slow corner meets the

@@ -765,9 +765,12 @@ for {set round $start} {$round <= $limit} {incr round} {
   set before [instance_states]
   global_route -start_incremental
   if {$round == 1} {
+    # Drivers are sized before the branches are balanced, so that the
+    # balance reads the arrivals of the sized tree: in run r20 the stage
+    # sized 27 drivers up after its balance had run.
     hold_clock_tree 0
-    balance_branches
     clock_slew
+    balance_branches
     hold_clock_tree
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]

@@ -235,8 +235,13 @@ puts "clock sizing: $roots_moved branch roots moved beside their gates"
 # A leaf, whose loads are registers or memories, starts at sg13g2_buf_4 and a
 # buffer that drives the tree's own inputs at sg13g2_buf_8. Each goes up a
 # size a round while a pin on its net is over the target at the slow
-# corner: 0.15 ns at register and memory clock pins, 0.20 ns at the tree's
-# own inputs. Above the leaves sg13g2_buf_8 is used for its lower delay: in
+# corner: 0.15 ns at register and memory clock pins, 0.12 ns at the tree's
+# own inputs. The target above the leaves holds each level's delay, not
+# only its slew: in run r20 the lane branches' middle levels drove about
+# 150 fF at sg13g2_buf_8 with 0.14 to 0.15 ns of slew, inside the former
+# target of 0.20 ns, but took 0.236 to 0.240 ns a level against 0.161 to
+# 0.182 ns at sg13g2_buf_16 in run v1, and the clock skew at the slow
+# corner came to 0.699 ns. Above the leaves sg13g2_buf_8 is used for its lower delay: in
 # run c1, with sg13g2_buf_4 on every level, each level above the leaves
 # took 0.07 ns more than in run v1 and the latest branch came 0.5 ns later.
 # sg13g2_buf_2 is left out, since its delay changes twice as fast with
@@ -270,7 +275,7 @@ foreach net [$block getNets] {
   }
 }
 
-proc ::size_clock_buffers {buffers label} {
+proc ::size_clock_buffers {buffers label {tree_target 0.12}} {
   set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
@@ -279,7 +284,7 @@ proc ::size_clock_buffers {buffers label} {
       set over 0
       foreach iterm [input_iterms [[$inst findITerm X] getNet]] {
         set load   [$iterm getInst]
-        set target [expr {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] ? 0.20 : 0.15}]
+        set target [expr {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] ? $tree_target : 0.15}]
         set pin    [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
         if {[get_property $pin slew_max] > $target} {
           set over 1
