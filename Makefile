@@ -353,15 +353,21 @@ NARROW_TARGET   = 48
 NARROW_SOURCES  = signoff/power_sources_narrow.toml
 NARROW_SIGNOFF  = build/signoff/geranium_jd_narrow
 
-# Core width of the second revision, derived in the Design Specification,
-# section 11, from run r18's final area. The flow takes it from here, so
-# that it can start before the full outline is finished; narrow-width
-# derives it again from the full outline's final layout and fails when the
-# two differ.
-NARROW_CORE_WIDTH = 3210.72
+# Core width of the second revision (Design Specification, section 11): the
+# full outline's core height kept, at 48% of run r20's final area, the area
+# from which the full outline is derived too (section 10), so that both
+# revisions are built side by side. narrow-width derives it again from
+# that area and fails when the two differ, and fails unless the width puts
+# the full outline's own final area at 48% in whole percent.
+NARROW_CORE_WIDTH = 3164.16
+NARROW_AREA       = runs/r20_utilization.txt
+NARROW_AREA_CORE  = 2385.18
 
-# The full outline's core height, which the second revision keeps
+# The full outline's core, whose height the second revision keeps
 FULL_CORE_HEIGHT := $(shell awk '$$1 == "export" && $$2 == "CORE_HEIGHT" { print $$4 }' flow/config.mk)
+FULL_CORE_WIDTH  := $(shell awk '$$1 == "export" && $$2 == "CORE_WIDTH" { print $$4 }' flow/config.mk)
+NARROW_DERIVE     = python3 scripts/narrow_outline.py $(NARROW_AREA) --source-height $(NARROW_AREA_CORE) \
+                    --height $(FULL_CORE_HEIGHT) --full-width $(FULL_CORE_WIDTH) --target $(NARROW_TARGET)
 
 .PHONY: narrow narrow-place narrow-width narrow-width-bad narrow-sources narrow-sources-check \
         narrow-sources-check-bad check-floorplan-narrow pin-order pin-order-bad pin-table
@@ -392,17 +398,24 @@ narrow: $(NARROW_WORK)/stitched.v
 
 narrow-width:
 	mkdir -p $(NARROW_WORK)
+	$(NARROW_DERIVE) --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
 	ODB=$(FULL_SIGNED)/6_final.odb LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
 	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
-	  --height $(FULL_CORE_HEIGHT) --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
+	  --height $(FULL_CORE_HEIGHT) --holds $(NARROW_CORE_WIDTH) > $(NARROW_WORK)/core_percent.txt
 
-# The check must fail when the flow's width is one site narrower.
+# The derivation must fail when the flow's width is one site narrower, and
+# the whole-percent check on a core 3% wider.
 narrow-width-bad:
-	if python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
-	     --height $(FULL_CORE_HEIGHT) --expect $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) - 0.48 }') > /dev/null 2> $(NARROW_WORK)/width_bad.txt; then \
+	mkdir -p $(NARROW_WORK)
+	if $(NARROW_DERIVE) --expect $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) - 0.48 }') > /dev/null 2> $(NARROW_WORK)/width_bad.txt; then \
 	  echo "narrow_outline passed a width one site off"; exit 1; \
 	fi
 	grep -E "^FAIL: the flow's core width [0-9.]+ um is not the $(NARROW_CORE_WIDTH) um derived" $(NARROW_WORK)/width_bad.txt
+	if python3 scripts/narrow_outline.py $(NARROW_AREA) --source-height $(NARROW_AREA_CORE) --height $(FULL_CORE_HEIGHT) \
+	     --target $(NARROW_TARGET) --holds $$(awk 'BEGIN { printf "%.2f", $(NARROW_CORE_WIDTH) * 1.03 }') > /dev/null 2> $(NARROW_WORK)/percent_bad.txt; then \
+	  echo "narrow_outline held a core 3% wider at $(NARROW_TARGET)%"; exit 1; \
+	fi
+	grep -E "^FAIL: a core of [0-9.]+ x [0-9.]+ um puts [0-9.]+ um2 at 46\.[0-9]+%, not $(NARROW_TARGET)% in whole percent" $(NARROW_WORK)/percent_bad.txt
 
 # IR feed points of the second revision's grid, from its placement: written
 # into the sign-off configuration by narrow-sources, and compared with the

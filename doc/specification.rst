@@ -747,28 +747,40 @@ for capture registers only.
 ==================
 
 The second revision keeps the frozen netlist and removes a strip from the
-east edge so that utilization is 48%. The width is taken from the full
-outline's final area (standard cells, antenna diodes and macros, as the
-utilization is measured) by scripts/narrow_outline.py, with the full
-outline's core height kept, and rounded up to the 0.48 um site grid so
-that the revision stays at or below 48%. Release 1.0's width came from the
-final layout of run r18, as follows. Release 1.1's is derived in the same
-way from the final layout of its new full outline (section 10), which is
-not built yet::
+east edge so that utilization is 48%. The width is taken from a final
+area (standard cells, antenna diodes and macros, as the utilization is
+measured) by scripts/narrow_outline.py, with the full outline's core
+height kept, and rounded up to the 0.48 um site grid so that the revision
+stays at or below 48%. Release 1.0's width came from the final layout of
+run r18, its full outline's own. Release 1.1's comes from run r20's final
+area, from which the full outline is derived too (section 10), so that
+both revisions are built side by side rather than one after the other.
+make narrow-width derives the width again from that area and fails when
+the flow's width differs, and it fails unless the width puts the full
+outline's own final area at 48% in whole percent. The second revision's
+own utilization is measured on its final layout like every other figure::
 
-    standard cells   1,851,823.8 um2
-    antenna diodes       3,924.5 um2
+    standard cells   1,752,521.7 um2   (run r20)
+    antenna diodes       3,881.0 um2
     macros           1,819,903.6 um2
+    sum              3,576,306.3 um2
+    core at 48%      3,576,306.3 / 0.48 = 7,450,638.1 um2
+    width            7,450,638.1 / 2,354.94 = 3,163.834 um
+    site grid        6,592 sites x 0.48 = 3,164.16 um (47.995%)
+    strip            3,531.84 - 3,164.16 = 367.68 um
+    die              3,184.32 x 2,377.62 um = 7,571,102.9 um2
+
+Release 1.0's, from run r18::
+
     sum              3,675,651.9 um2   (43.04% of 3,580.32 x 2,385.18 um)
-    core at 48%      3,675,651.9 / 0.48 = 7,657,608.1 um2
-    width            7,657,608.1 / 2,385.18 = 3,210.495 um
+    width            3,675,651.9 / 0.48 / 2,385.18 = 3,210.495 um
     site grid        6,689 sites x 0.48 = 3,210.72 um (47.997%)
     strip            3,580.32 - 3,210.72 = 369.60 um
     die              3,230.88 x 2,407.86 um
 
-The strip comes from the east zone alone, which narrows from 632.82 to
-263.22 um, so every macro column and supply strap west of it stays where
-it is. Moving the SV strips with the
+The strip comes from the east zone alone, which narrows from 584.3 to
+216.6 um (release 1.0: 632.82 to 263.22 um), so every macro column and
+supply strap west of it stays where it is. Moving the SV strips with the
 east edge would leave a slot of 34 um against FG1 and FG3 that no VSS strap
 crosses. A floorplan that leaves the east zone under 150 um stops. West
 and north pins keep their exact positions, and east pins keep their order

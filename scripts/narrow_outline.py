@@ -3,8 +3,14 @@
 # ============================================================================
 #
 # python3 scripts/narrow_outline.py UTILIZATION_REPORT [-v] [--expect WIDTH]
+#                                   [--source-height H] [--holds WIDTH]
 # prints CORE_WIDTH in um; -v shows each step on stderr. With --expect, the
 # width that the flow was given, it fails (exit 1) when the two differ.
+# --source-height is the core height of the outline that the report comes
+# from, where it is not the height kept (release 1.1 derives both outlines
+# from run r20's final area, laid out on release 1.0's full outline).
+# --holds WIDTH derives nothing: it fails unless a core of that width and
+# the height kept puts the report's area at the target in whole percent.
 
 import argparse
 import math
@@ -32,6 +38,9 @@ def main():
     parser.add_argument("--site", type=float, default=0.48, help="site width, um")
     parser.add_argument("--margin", type=float, default=10.08, help="core to die on each side, um")
     parser.add_argument("--expect", type=float, help="core width the flow was given, um")
+    parser.add_argument("--source-height", type=float, help="core height of the report's outline, um")
+    parser.add_argument("--full-width", type=float, help="full outline's core width, where not the report's, um")
+    parser.add_argument("--holds", type=float, help="core width to hold at the target in whole percent, um")
     parser.add_argument("-v", "--verbose", action="store_true")
     arguments = parser.parse_args()
 
@@ -50,19 +59,32 @@ def main():
     if area["cells"] <= 0 or area["core"] <= 0:
         fail(f"{arguments.report}: no standard cells or no core")
 
-    # The report must come from an outline of the height kept.
-    full_sites = area["core"] / arguments.height / arguments.site
+    # The report must come from an outline of the height kept, or of the
+    # source height given.
+    source = arguments.source_height or arguments.height
+    full_sites = area["core"] / source / arguments.site
     if abs(full_sites - round(full_sites)) > 0.01:
-        fail(f"{arguments.report}: core of {area['core']:.1f} um2 is not {arguments.height} um tall on the site grid")
+        fail(f"{arguments.report}: core of {area['core']:.1f} um2 is not {source} um tall on the site grid")
+
+    used  = area["cells"] + area["diodes"] + area["macros"]
+    if arguments.holds is not None:
+        percent = 100.0 * used / (arguments.holds * arguments.height)
+        print(f"{percent:.3f}")
+        if round(percent) != round(arguments.target):
+            print(f"FAIL: a core of {arguments.holds:.2f} x {arguments.height:.2f} um puts {used:.1f} um2 "
+                  f"at {percent:.3f}%, not {arguments.target:g}% in whole percent", file=sys.stderr)
+            return 1
+        print(f"narrow_outline: PASS ({used:.1f} um2 at {percent:.3f}% of "
+              f"{arguments.holds:.2f} x {arguments.height:.2f} um)", file=sys.stderr)
+        return 0
 
     # Narrowest core on the site grid at or under the target
-    used  = area["cells"] + area["diodes"] + area["macros"]
     core  = used / (arguments.target / 100.0)
     width = core / arguments.height
     sites = math.ceil(width / arguments.site - 1e-9)
     grid  = sites * arguments.site
     percent = 100.0 * used / (grid * arguments.height)
-    full  = round(full_sites) * arguments.site
+    full  = arguments.full_width or round(full_sites) * arguments.site
 
     if arguments.verbose:
         steps = [
@@ -70,11 +92,11 @@ def main():
             ("antenna diodes", f"{area['diodes']:.1f} um2"),
             ("macros", f"{area['macros']:.1f} um2"),
             ("sum", f"{used:.1f} um2"),
-            ("full core", f"{full:.2f} x {arguments.height:.2f} um, {100.0 * used / area['core']:.2f}%"),
+            ("report's core", f"{round(full_sites) * arguments.site:.2f} x {source:.2f} um, {100.0 * used / area['core']:.2f}%"),
             (f"core at {arguments.target:g}%", f"{used:.1f} / {arguments.target / 100.0:g} = {core:.1f} um2"),
             ("width", f"{core:.1f} / {arguments.height:.2f} = {width:.3f} um"),
             ("on the site grid", f"{sites} sites x {arguments.site} = {grid:.2f} um, {percent:.4f}%"),
-            ("strip removed", f"{full - grid:.2f} um"),
+            ("strip removed", f"{full - grid:.2f} um from {full:.2f} um"),
             ("die", f"{grid + 2 * arguments.margin:.2f} um wide"),
         ]
         for label, value in steps:
@@ -84,7 +106,7 @@ def main():
     if arguments.expect is not None:
         if round(arguments.expect / arguments.site) != sites or abs(arguments.expect - grid) > 1e-6:
             print(f"FAIL: the flow's core width {arguments.expect:.2f} um is not the "
-                  f"{grid:.2f} um derived from the full outline", file=sys.stderr)
+                  f"{grid:.2f} um derived from {arguments.report}", file=sys.stderr)
             return 1
         print(f"narrow_outline: PASS (core width {grid:.2f} um as given to the flow)", file=sys.stderr)
     return 0

@@ -124,12 +124,13 @@ reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ig
 registers = ["u_midamble_estimator.u_correlator.acc_re*", "u_midamble_estimator.u_correlator.acc_im*"]
 reason    = "synthesis widens the accumulator memories by 16, so the flip-flop names index a flattened word, not the RTL's slot"
 
-# Second revision's outline: core 3,210.72 x 2,385.18 um at 48%, die
-# 3,230.88 x 2,407.86 um = 7,779,506.7 um2, from the final area of run r18
-# (Design Specification, section 11)
+# Second revision's outline: core 3,164.16 x 2,354.94 um at 48%, die
+# 3,184.32 x 2,377.62 um = 7,571,102.9 um2, from the final area of run r20,
+# from which the full outline is derived too (Design Specification,
+# section 11)
 [[goal]]
 figure = "die_area_um2"
-max    = 7779507
+max    = 7571103
 
 # Busy power at the typical corner over the workload's busy window, and the
 # clock network's share of it (Design Specification, section 9.2)
