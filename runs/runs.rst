@@ -74,6 +74,8 @@ r20  03803cd      sized tree, ECO     +0.038    0.0       +0.075     0         0
                   on 1.0's outline
 n20  03803cd      narrow, ECO round   +0.029    0.0       +0.051     0         0    .           92,224
                   4 start (stopped)
+c7o  051d2dc-     tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
+c8   051d2dc      tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -113,6 +115,12 @@ commit named; their timing is the placement estimate after repair.
 Runs r20 and n20 (r20_routed.rst) route trial c6's tree on release 1.0's
 outlines; their timing is the ECO stage's own extraction, not sign-off's.
 
+Runs c7o and c8 (c8_upper_target.rst) are tree-stage trials on trial
+placement o1 of the new full outline: c7o with trial c7's sizing target
+above the leaves in a copy of commit 051d2dc's hook (051d2dc- in the
+table), c8 with commit 051d2dc's flow. Run r21's tree stage, on its own
+placement, gave c8's figures exactly.
+
 2 Records
 =========
 
@@ -138,3 +146,4 @@ outlines; their timing is the ECO stage's own extraction, not sign-off's.
 * v1_release.rst
 * c7_clock_sizing.rst
 * r20_routed.rst
+* c8_upper_target.rst
