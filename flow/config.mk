@@ -65,6 +65,12 @@ export DIE_AREA   := 0 0 $(call sum,2 * $(CORE_X0) + $(CORE_WIDTH)) $(call sum,2
 
 export MAKE_TRACKS         = $(FLOW_DIR)/hooks/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/hooks/fastroute.tcl
+# Up to 100 rounds of rip-up and reroute, where the stock flow stops at 30:
+# the second revision's first global route on its 3,164.16 um core (run
+# n21) ended its 30 rounds with 34 gcells over capacity on Metal5 above
+# memory 3 and stopped (GRT-0116); with 100 it reached none after 38. The
+# full outline's reaches none after 15, so its route is unchanged.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/hooks/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macros.tcl
