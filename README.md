@@ -30,7 +30,8 @@ figures (`--record`), which run v1 repeats.
 
 HEAD is open: release 1.1, which sizes the clock tree to its loads so that
 busy power is at most 85 mW on each revision with every target of 1.0
-unchanged, is not built or signed off yet. At HEAD:
+unchanged, is built (runs r21 and n21) but not signed off or released
+yet. At HEAD:
 
 - Done: the buffer sizing rule and the clock transition limits (0.29,
   0.25 and 0.20 ns at the slow, typical and fast corners) in the Design
@@ -47,26 +48,36 @@ unchanged, is not built or signed off yet. At HEAD:
   39.76 to 18.32 mW on the full outline, about 80 mW for the block at
   sign-off, with the insertion delay and skew of release 1.0's tree.
 - Runs r20 and n20 (runs/r20_routed.rst) route commit 03803cd's tree on
-  release 1.0's outlines. Both routed with no violation, and r20's ECO
-  stage ended at setup +0.038 ns and hold +0.075 ns on its own
-  extraction. Neither was signed off.
+  release 1.0's outlines. r20's ECO stage ended at setup +0.038 ns and
+  hold +0.075 ns on its own extraction, with a clock skew of 0.699 ns at
+  the slow corner against 0.6 ns: the lanes' middle levels at
+  sg13g2_buf_8 met their slew target on about 150 fF of wire but took
+  0.05 to 0.08 ns a level more than sg13g2_buf_16. Neither was signed
+  off.
+- The levels above the leaves are now sized to 0.12 ns at the tree's own
+  inputs, for their delay as well as their slew, and the ECO stage sizes
+  clock drivers before it balances the branches (commit cfff498). On the
+  new outline's placement this takes the slow corner's skew from 0.388 to
+  0.338 ns on the estimate for 0.27 mW (trial c8, runs/c8_upper_target.rst).
 - The sized tree frees about 100,000 um2: run r20's final layout holds
-  41.88% of release 1.0's core. The full outline is derived again from it
-  (scripts/full_outline.py; Design Specification, section 10): core
-  3,531.84 x 2,354.94 um at 42.999%, die 3,552.00 x 2,377.62 um, in
-  flow/config.mk, with the feed points of its grid in
-  signoff/power_sources.toml.
-- Open: on r20's final layout the clock skew at the slow corner is
-  0.699 ns against 0.6 ns (the lane branches late, insertion 2.967 ns),
-  on the stage's extraction. The lanes' middle levels at sg13g2_buf_8
-  meet their slew target on about 150 fF of wire but take 0.05 to 0.08 ns
-  a level more than sg13g2_buf_16 did, so the sizing rule needs a tighter
-  target or a delay rule above the leaves (runs/r20_routed.rst).
-  The full outline on its new core is not built yet. The second
-  revision's strip is then derived from that build's final layout, and
-  both revisions are rebuilt, signed off and released. Until then the
-  second revision's width at HEAD is release 1.0's, which its width check
-  at sign-off fails on the new full outline.
+  41.88% of release 1.0's core. Both outlines are derived from that area
+  (runs/r20_utilization.txt): the full outline by scripts/full_outline.py
+  (Design Specification, section 10), core 3,531.84 x 2,354.94 um at
+  42.999%, die 3,552.00 x 2,377.62 um; the second revision by
+  scripts/narrow_outline.py (section 11), core 3,164.16 x 2,354.94 um at
+  47.995%, die 3,184.32 x 2,377.62 um, so that both build side by side.
+  make narrow-width checks that width against r20's area, and that it
+  puts the full outline's own final area at 48% in whole percent. The
+  feed points of both grids are written from runs r21's and n21's
+  placements.
+- Global route takes up to 100 rounds of rip-up and reroute: n21's first
+  global route stopped after the stock 30 with 34 gcells over capacity on
+  Metal5 above memory 3, and reached none after 38 (trial t11).
+- Open: runs r21 and n21 are in their ECO stages; neither is signed off.
+  r21 began at commit cfff498 and n21 at 051d2dc; their flows equal
+  cc80cb9's, since r21's global route ended its rounds after 15 and
+  n21's global route was taken from trial t11, which ran with cc80cb9's
+  setting. Then the clean-checkout release run of both revisions.
 
 signoff/pending is empty. Figures below name their runs.
 
@@ -133,11 +144,6 @@ Open:
   register mean against 0.25 ns.
 - Release 1.1 (see Status): new outlines for both revisions, their
   builds and sign-off, and the release run.
-- The ECO stage's first round balances the clock branches before it
-  sizes up clock drivers over their slew limit on the extraction; in run
-  r20 it sized 27 drivers after the balance, which moves their branches
-  earlier. Swapping the two steps waits until r20's stage has ended, so
-  that one run reads one version of the script.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
   help in its trial (run n19m): after repair it sees repair's own
   estimate, so in round 2 it found no endpoint to mend.
