@@ -369,7 +369,7 @@ FULL_CORE_WIDTH  := $(shell awk '$$1 == "export" && $$2 == "CORE_WIDTH" { print 
 NARROW_DERIVE     = python3 scripts/narrow_outline.py $(NARROW_AREA) --source-height $(NARROW_AREA_CORE) \
                     --height $(FULL_CORE_HEIGHT) --full-width $(FULL_CORE_WIDTH) --target $(NARROW_TARGET)
 
-.PHONY: narrow narrow-place narrow-width narrow-width-bad narrow-sources narrow-sources-check \
+.PHONY: narrow narrow-place narrow-width narrow-width-derive narrow-width-bad narrow-sources narrow-sources-check \
         narrow-sources-check-bad check-floorplan-narrow pin-order pin-order-bad pin-table
 
 # The chains are stitched in the global placement hook, so the netlist is
@@ -396,9 +396,12 @@ narrow-place: $(NARROW_WORK)/stitched.v
 narrow: $(NARROW_WORK)/stitched.v
 	$(MAKE) --no-print-directory eco $(NARROW_FLOW)
 
-narrow-width:
+# The width from r20's area alone, which needs no build (run in CI)
+narrow-width-derive:
 	mkdir -p $(NARROW_WORK)
 	$(NARROW_DERIVE) --expect $(NARROW_CORE_WIDTH) -v > $(NARROW_WORK)/core_width.txt
+
+narrow-width: narrow-width-derive
 	ODB=$(FULL_SIGNED)/6_final.odb LIMIT=100 $(OPENROAD) scripts/utilization.tcl > $(NARROW_WORK)/utilization_full.txt
 	python3 scripts/narrow_outline.py $(NARROW_WORK)/utilization_full.txt --target $(NARROW_TARGET) \
 	  --height $(FULL_CORE_HEIGHT) --holds $(NARROW_CORE_WIDTH) > $(NARROW_WORK)/core_percent.txt

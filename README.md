@@ -282,7 +282,7 @@ project's sign-off.
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-power POWER_ODB=D ACTIVITY=A` | busy power by group and clock cell of database D with a sign-off run's activity A, on the placement estimate or `POWER_SPEF` |
 | `make narrow FULL=V` | the second revision from the full outline's variant V, to its ECO stage |
-| `make narrow-width`, `make narrow-sources-check` | the second revision's width and feed points against the full outline's final area and its own placement, each with a `-bad` twin |
+| `make narrow-width`, `make narrow-sources-check` | the second revision's width against run r20's area (`make narrow-width-derive` alone, in CI) and at 48% of the full outline's final area, and its feed points against its own placement, each with a `-bad` twin |
 | `make full-sources-check`, `make full-sources` | the full outline's feed points against its placement (with a `-bad` twin), or written into the sign-off configuration |
 | `make full-outline`, `make full-outline-case` | the full outline's core at 43% and 1.5:1 from the signed layout's area, or from run v1's area in tests/cases |
 | `make pin-table` | the pin table of both revisions for doc/integration.rst |
