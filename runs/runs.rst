@@ -76,6 +76,10 @@ n20  03803cd      narrow, ECO round   +0.029    0.0       +0.051     0         0
                   4 start (stopped)
 c7o  051d2dc-     tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
 c8   051d2dc      tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
+r21  cfff498      new full outline,   -1.29     -49.5     .          0         0    .           92,224
+                  routed
+n21  051d2dc      new second          -0.76     -24.7     .          0         0    .           92,224
+                  revision, routed
 ===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -121,6 +125,10 @@ above the leaves in a copy of commit 051d2dc's hook (051d2dc- in the
 table), c8 with commit 051d2dc's flow. Run r21's tree stage, on its own
 placement, gave c8's figures exactly.
 
+Runs r21 and n21 (r21_sized.rst) build both revisions on the outlines of
+release 1.1; their rows are the flow's final report after routing, before
+the ECO stage.
+
 2 Records
 =========
 
@@ -147,3 +155,4 @@ placement, gave c8's figures exactly.
 * c7_clock_sizing.rst
 * r20_routed.rst
 * c8_upper_target.rst
+* r21_sized.rst
