@@ -67,9 +67,28 @@ tree stage, insertion slow      2.461           2.503
 global route rounds             15              38 (t11)
 routed, drc                     0               0
 routed, WNS / TNS (ns)          -1.29 / -49.5   -0.76 / -24.7
-ECO round 1, setup / hold       -2.121 / -0.121 .
-ECO round 2, setup / hold       -0.233 / +0.006 .
+ECO round 1, setup / hold       -2.121 / -0.121 -1.486 / -0.085
+ECO round 2, setup / hold       -0.233 / +0.006 -0.186 / -0.011
+ECO round 3, setup / hold       -0.018 / +0.009 -0.058 / +0.061
+ECO round 4, setup / hold       +0.056 / +0.079 .
+ECO end, setup / hold           +0.056 / +0.071 .
+final, busy total (mW)          79.61           .
+final, clock network (mW)       20.11           .
+final, utilization              43.06%          .
 ==============================  ==============  ==============
+
+r21's round 4 started clean, so its stage ran no fifth round and ended
+at setup +0.056 ns and hold +0.071 ns on its own extraction (exit 0,
+09:27), with 8 fanout misses in its report: five trunk taps and the
+awake tap's first level (9 to 21 loads with their antenna diodes) and two
+wire buffers (9 and 20). The final figures are r21's final layout: power
+by scripts/clock_power.tcl with the flow's final SPEF and release 1.0's
+sign-off activity (r20's final layout gave 78.66 mW on the same
+estimate, about 79.9 mW at sign-off), utilization by
+scripts/utilization.tcl. The clock network's cells on that estimate::
+
+    buf_16 160 (4.11 mW)  buf_8 545 (4.80 mW)  buf_4 2,161 (9.40 mW)
+    buf_2 399 (1.34 mW)   sg13g2_slgcp_1 130 (0.45 mW)
 
 The tree-stage figures are the placement estimate: power by
 scripts/clock_power.tcl with release 1.0's sign-off activity of each
@@ -82,3 +101,16 @@ roots at sg13g2_buf_16 (0.203 to 0.241 ns at the slow corner at their
 loads), and the branch balance then found every branch within 0.2 ns of
 the latest (2.798 ns) and added no buffer; r20's first round had read
 2.906 ns.
+
+4 Sign-off so far
+=================
+
+r21's `signoff run` (signoff/geranium_jd.toml, variant baseeco, 8 jobs)
+began at 09:28. By 10:20 it had passed lock, design, size, structure,
+bench, antenna, crossings, equiv, coverage, placement, grid, parasitics,
+electrical, slack, corners, constrained, clocks, exceptions, sdc,
+macros, power, routing, gatesim, ir, mutants and lvs; drc and rtl were
+running, and goals and record come after them. The sum of its power by
+instance (power/instances.tsv) is 80.50 mW. n21's stage started its
+fifth round at setup +0.063 ns and hold +0.080 ns. The own checks and
+n21's sign-off had not run.

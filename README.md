@@ -73,11 +73,19 @@ yet. At HEAD:
 - Global route takes up to 100 rounds of rip-up and reroute: n21's first
   global route stopped after the stock 30 with 34 gcells over capacity on
   Metal5 above memory 3, and reached none after 38 (trial t11).
-- Open: runs r21 and n21 are in their ECO stages; neither is signed off.
-  r21 began at commit cfff498 and n21 at 051d2dc; their flows equal
-  cc80cb9's, since r21's global route ended its rounds after 15 and
-  n21's global route was taken from trial t11, which ran with cc80cb9's
-  setting. Then the clean-checkout release run of both revisions.
+- Runs r21 and n21 (runs/r21_sized.rst) build both revisions on these
+  outlines. r21 began at commit cfff498 and n21 at 051d2dc; their flows
+  equal cc80cb9's, since r21's global route ended its rounds after 15
+  and n21's global route was taken from trial t11, which ran with
+  cc80cb9's setting. r21's ECO stage ended at setup +0.056 ns and hold
+  +0.071 ns on its own extraction, at 43.06% utilization; its busy power
+  is 80.50 mW by the sum of sign-off's power by instance
+  (power/instances.tsv; goal 85 mW). When this was written r21's
+  `signoff run` had passed 26 checks, electrical, slack, clocks, power,
+  ir and lvs among them, with drc and rtl still running and goals and
+  record after them, and n21 was in its ECO stage's fifth round.
+- Open: the sign-off of r21 and n21 and their own checks, and then the
+  clean-checkout release run of both revisions.
 
 signoff/pending is empty. Figures below name their runs.
 
