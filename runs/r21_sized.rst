@@ -70,8 +70,9 @@ routed, WNS / TNS (ns)          -1.29 / -49.5   -0.76 / -24.7
 ECO round 1, setup / hold       -2.121 / -0.121 -1.486 / -0.085
 ECO round 2, setup / hold       -0.233 / +0.006 -0.186 / -0.011
 ECO round 3, setup / hold       -0.018 / +0.009 -0.058 / +0.061
-ECO round 4, setup / hold       +0.056 / +0.079 .
-ECO end, setup / hold           +0.056 / +0.071 .
+ECO round 4, setup / hold       +0.056 / +0.079 -0.055 / +0.080
+ECO round 5, setup / hold       .               +0.063 / +0.080
+ECO end, setup / hold           +0.056 / +0.071 +0.063 / +0.080
 final, busy total (mW)          79.61           .
 final, clock network (mW)       20.11           .
 final, utilization              43.06%          .
@@ -109,8 +110,9 @@ r21's `signoff run` (signoff/geranium_jd.toml, variant baseeco, 8 jobs)
 began at 09:28. By 10:20 it had passed lock, design, size, structure,
 bench, antenna, crossings, equiv, coverage, placement, grid, parasitics,
 electrical, slack, corners, constrained, clocks, exceptions, sdc,
-macros, power, routing, gatesim, ir, mutants and lvs; drc and rtl were
-running, and goals and record come after them. The sum of its power by
-instance (power/instances.tsv) is 80.50 mW. n21's stage started its
-fifth round at setup +0.063 ns and hold +0.080 ns. The own checks and
-n21's sign-off had not run.
+macros, power, routing, gatesim, ir, mutants and lvs, and rtl by 10:26;
+drc was still running at 10:33, and goals and record come after it. The
+sum of its power by instance (power/instances.tsv) is 80.50 mW. n21's
+stage started its fifth round at setup +0.063 ns and hold +0.080 ns,
+found it clean and ended there at the same figures. The own checks of
+both revisions and n21's sign-off had not run.

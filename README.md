@@ -81,9 +81,11 @@ yet. At HEAD:
   +0.071 ns on its own extraction, at 43.06% utilization; its busy power
   is 80.50 mW by the sum of sign-off's power by instance
   (power/instances.tsv; goal 85 mW). When this was written r21's
-  `signoff run` had passed 26 checks, electrical, slack, clocks, power,
-  ir and lvs among them, with drc and rtl still running and goals and
-  record after them, and n21 was in its ECO stage's fifth round.
+  `signoff run` had passed 27 checks, electrical, slack, clocks, power,
+  ir, lvs and rtl among them, with drc still running and goals and
+  record after it; its own checks had not run. n21's ECO stage had
+  ended at setup +0.063 ns and hold +0.080 ns on its own extraction and
+  was writing its GDS; it is not signed off.
 - Open: the sign-off of r21 and n21 and their own checks, and then the
   clean-checkout release run of both revisions.
 
