@@ -307,8 +307,13 @@ early:
 # for the full outline's final layout, which it is compared with. Each flow
 # keeps its own 8 threads (flow/config.mk), and each sign-off run is held to
 # SIGNOFF_JOBS cores. SIGNOFF_FLAGS=--release applies the release bars.
+# Only one sign-off run goes at a time (flock on SIGNOFF_LOCK): run n21's
+# first sign-off, beside run r21's at 7 jobs each while both ran the kit's
+# drc decks, was stopped by the kernel for want of memory (48 GB). The own
+# checks of one revision still run beside the other revision's sign-off.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOCK   = build/signoff.lock
 
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-full signoff-narrow
@@ -326,7 +331,8 @@ signoff-full: eco
 	for check in full-sources-check full-sources-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
@@ -484,7 +490,8 @@ signoff-narrow: narrow eco
 	for check in narrow-width narrow-width-bad narrow-sources-check narrow-sources-check-bad check-floorplan-narrow; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco \
+	mkdir -p build; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS) pin-order pin-order-bad; do \
 	  $(MAKE) --no-print-directory $$check $(NARROW_CHECKS) || { echo "own check $$check: FAILED"; status=1; }; \
