@@ -61,7 +61,9 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)eco
 
 # Gaps narrower than the spacing between two shapes of one net on one
-# layer are filled after the stage (flow/notches.py).
+# layer are filled after the stage (flow/notches.py). Ahead of that, each
+# register far ahead of its clock's latest register gets a buffer of its
+# own (flow/skew.tcl); where none is that early, skew.tcl writes nothing.
 # A repair step that stops ends the stage's session with eco_resume.txt,
 # which names the round and its parasitics, and the stage resumes at that
 # round's start in a new session (flow/eco.tcl); each resume starts at a
@@ -79,6 +81,7 @@ eco: final
 	  echo "eco: the stage resumes with $$resume"; \
 	  export $$resume; stem=5_4_eco_resume_$$ECO_START_ROUND; \
 	done
+	$(ORFS_ECO) run RUN_SCRIPT=flow/skew.tcl RUN_LOG_NAME_STEM=5_4_skew
 	ODB=$(SIGNED)/5_route.odb REPORT=$(SIGNED)/notches.txt openroad -python -no_splash -exit flow/notches.py
 	$(ORFS_ECO) run RUN_SCRIPT=flow/rows.tcl RUN_LOG_NAME_STEM=5_5_rows
 	$(ORFS_ECO) do-finish do-gds

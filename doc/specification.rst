@@ -491,6 +491,27 @@ ratio of 0.66 to 0.84 between the two on r14's routed block), or a clock
 net below the taps has over 0.20 ns at a buffer or gate input, its driver
 is sized up, or, at sg13g2_buf_16 already, split in two beside itself.
 
+The balance reads a branch by its mean, so the spread inside a branch
+stays. In run r21 the stage ended with every branch mean within 0.2 ns,
+yet four registers of the correlator's first branch, hung on the branch's
+upper buffers beside its leaves, arrived at 2.299 ns at the slow corner,
+and lane 0's latest leaf at 2.927 ns: a skew of 0.628 ns on sign-off's
+parasitics. After the ECO stage, and ahead of the notch filler, each
+flip-flop that arrives more than 0.55 ns ahead of its clock's latest
+flip-flop, on the stage's own extraction, gets an sg13g2_buf_2 of its own
+ahead of its clock pin, beside it (flow/skew.tcl). A register is left as
+it is where its hold slack is under 0.08 ns or the setup slack after it
+under 0.13 ns, since the buffer takes about 0.05 ns at the fast corner
+and 0.1 ns at the slow one; the latest register, and so the insertion
+delay, do not move. The 0.05 ns kept under the 0.6 ns limit covers the
+new wires and any difference between the stage's extraction and
+sign-off's, which read the same 2.927 and 2.299 ns on r21. The step
+checks its extraction for nets in pieces and routes an open net again
+without the trunk rule, as the ECO stage does. On r21 (run r21s) it held
+back 14 flip-flops, rerouted three trunk taps that the router had left in
+pieces, and read the latest flip-flop at 2.939 ns, the earliest at 2.373
+ns and the skew at 0.566 ns on its last extraction.
+
 The buffers below the taps are sized by their loads. In release 1.0 the
 tree builder chose sg13g2_buf_16 for almost every buffer, and the clock
 network took 40.94 mW of the block's 101.66 mW at the typical corner over
