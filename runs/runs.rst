@@ -17,70 +17,79 @@ cells count the logic cells of synthesis without ABC buffers and ties.
 Runs r01 to r03 used the working tree before commit 970ad12, whose solver
 files still differed from that commit.
 
-===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
-Run  Commit       Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Cells
-===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
-r01  pre-970ad12  synthesis           .         .         .          .         .    .           98,957
-r02  pre-970ad12  detailed placement  -10.07    -12,246   -0.18      .         .    1.68        97,000
-r03  pre-970ad12  placement + repair  -6.16     -5,508    .          .         .    .           .
-r04  f3c8ad9      placement + repair  -0.804    -4.2      .          .         .    1.73        92,782
-r05  3459247      placement + repair  -0.033    -0.1      .          .         .    1.73        93,584
-r06  d5fa596      placement + repair  -0.069    -0.2      .          .         .    1.70        92,604
-r07  aea81be      placement + repair  -0.110    -0.3      .          .         .    1.70        92,574
-r08  43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
-r09  43bea30      routed, sign-off    -1.831    -300.2    -0.100     0         0    1.85        92,574
-r10  43bea30      placement + repair  -0.054    -0.2      .          .         .    1.70        92,574
-r11  1d89d48      ECO on r09          -0.171    -1.1      -0.069     .         52   1.86        92,574
-r12  35d02f4      routed              -0.747    -25.5     -0.080     0         0    .           92,574
-r12  35d02f4      ECO, sign-off       -0.551    -44.1     -0.032     .         0    1.87        92,574
-r13  d2d94ae      routed              -1.963    -257.0    -0.078     0         0    .           92,487
-r13  ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0    1.90        92,487
-r14  5f0a994      routed              -1.531    -211.1    -0.027     0         0    .           92,224
-r14  5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0    1.85        92,224
-r16  bcc8e45      ECO pass 1 on r14   -1.128    -55.2     +0.080     .         0    .           92,224
-r16  7797dd5      ECO pass 2, sign-   +0.050    0.0       +0.069     .         0    1.85        92,224
-                  off
-r16  91b43e6      ECO pass 3, sign-   +0.054    0.0       +0.074     .         0    1.86        92,224
-                  off (all pass)
-r18  c4192dc      clean build, ECO,   +0.047    0.0       +0.074     0         0    1.86        92,224
-                  sign-off (PASS)
-r19  3d8aeb6      make signoff from   +0.047    0.0       +0.074     0         0    1.86        92,224
-                  a clean checkout
-                  (PASS)
-n14  279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
-                  route (stopped)
-n18  aa9151f      narrow, routed      -0.743    -66.1     -0.028     0         0    .           92,224
-n18  5e5bfde      narrow, ECO round   -0.033    -0.0      +0.081     .         .    .           92,224
-                  5 start (stage
-                  stopped at end)
-n19  19f4eca+     narrow, ECO, notch  +0.008    0.0       +0.062     0         0    1.85        92,224
-                  filler, sign-off
-                  (PASS)
-v1   92e2749      release 1.0: make   +0.047    0.0       +0.074     0         0    1.86        92,224
-                  from a clean
-                  checkout, full
-                  outline (PASS)
-v1   92e2749      release 1.0,        +0.008    0.0       +0.062     0         0    1.85        92,224
-                  second revision
-                  (PASS)
-c1   4be4f2b-     tree stage trial    +0.051    0.0       +0.078     .         .    1.76        92,224
-c2   4be4f2b-     tree stage trial    +0.051    0.0       +0.076     .         .    .           92,224
-c3   4be4f2b-     tree stage trial    +0.049    0.0       +0.077     .         .    1.74        92,224
-c4   4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .    1.74        92,224
-c5   ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
-c6   03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
-c7   5339e03      tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
-r20  03803cd      sized tree, ECO     +0.038    0.0       +0.075     0         0    1.75        92,224
-                  on 1.0's outline
-n20  03803cd      narrow, ECO round   +0.029    0.0       +0.051     0         0    .           92,224
-                  4 start (stopped)
-c7o  051d2dc-     tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
-c8   051d2dc      tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
-r21  cfff498      new full outline,   -1.29     -49.5     .          0         0    .           92,224
-                  routed
-n21  051d2dc      new second          -0.76     -24.7     .          0         0    .           92,224
-                  revision, routed
-===  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
+====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
+Run   Commit       Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Cells
+====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
+r01   pre-970ad12  synthesis           .         .         .          .         .    .           98,957
+r02   pre-970ad12  detailed placement  -10.07    -12,246   -0.18      .         .    1.68        97,000
+r03   pre-970ad12  placement + repair  -6.16     -5,508    .          .         .    .           .
+r04   f3c8ad9      placement + repair  -0.804    -4.2      .          .         .    1.73        92,782
+r05   3459247      placement + repair  -0.033    -0.1      .          .         .    1.73        93,584
+r06   d5fa596      placement + repair  -0.069    -0.2      .          .         .    1.70        92,604
+r07   aea81be      placement + repair  -0.110    -0.3      .          .         .    1.70        92,574
+r08   43bea30      tree + repair       +0.051    0.0       +0.080     .         .    1.83        92,574
+r09   43bea30      routed, sign-off    -1.831    -300.2    -0.100     0         0    1.85        92,574
+r10   43bea30      placement + repair  -0.054    -0.2      .          .         .    1.70        92,574
+r11   1d89d48      ECO on r09          -0.171    -1.1      -0.069     .         52   1.86        92,574
+r12   35d02f4      routed              -0.747    -25.5     -0.080     0         0    .           92,574
+r12   35d02f4      ECO, sign-off       -0.551    -44.1     -0.032     .         0    1.87        92,574
+r13   d2d94ae      routed              -1.963    -257.0    -0.078     0         0    .           92,487
+r13   ffa84d7      ECO, sign-off       -0.051    -0.07     +0.066     .         0    1.90        92,487
+r14   5f0a994      routed              -1.531    -211.1    -0.027     0         0    .           92,224
+r14   5f0a994      ECO, sign-off       +0.048    0.0       -0.009     .         0    1.85        92,224
+r16   bcc8e45      ECO pass 1 on r14   -1.128    -55.2     +0.080     .         0    .           92,224
+r16   7797dd5      ECO pass 2, sign-   +0.050    0.0       +0.069     .         0    1.85        92,224
+                   off
+r16   91b43e6      ECO pass 3, sign-   +0.054    0.0       +0.074     .         0    1.86        92,224
+                   off (all pass)
+r18   c4192dc      clean build, ECO,   +0.047    0.0       +0.074     0         0    1.86        92,224
+                   sign-off (PASS)
+r19   3d8aeb6      make signoff from   +0.047    0.0       +0.074     0         0    1.86        92,224
+                   a clean checkout
+                   (PASS)
+n14   279face      narrow, global      -0.181    -4.6      +0.080     0         .    .           92,224
+                   route (stopped)
+n18   aa9151f      narrow, routed      -0.743    -66.1     -0.028     0         0    .           92,224
+n18   5e5bfde      narrow, ECO round   -0.033    -0.0      +0.081     .         .    .           92,224
+                   5 start (stage
+                   stopped at end)
+n19   19f4eca+     narrow, ECO, notch  +0.008    0.0       +0.062     0         0    1.85        92,224
+                   filler, sign-off
+                   (PASS)
+v1    92e2749      release 1.0: make   +0.047    0.0       +0.074     0         0    1.86        92,224
+                   from a clean
+                   checkout, full
+                   outline (PASS)
+v1    92e2749      release 1.0,        +0.008    0.0       +0.062     0         0    1.85        92,224
+                   second revision
+                   (PASS)
+c1    4be4f2b-     tree stage trial    +0.051    0.0       +0.078     .         .    1.76        92,224
+c2    4be4f2b-     tree stage trial    +0.051    0.0       +0.076     .         .    .           92,224
+c3    4be4f2b-     tree stage trial    +0.049    0.0       +0.077     .         .    1.74        92,224
+c4    4be4f2b      tree stage trial    +0.050    0.0       +0.080     .         .    1.74        92,224
+c5    ec75edd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
+c6    03803cd      tree stage trial    +0.050    0.0       +0.080     .         .    .           92,224
+c7    5339e03      tree stage trial    +0.051    0.0       +0.077     .         .    .           92,224
+r20   03803cd      sized tree, ECO     +0.038    0.0       +0.075     0         0    1.75        92,224
+                   on 1.0's outline
+n20   03803cd      narrow, ECO round   +0.029    0.0       +0.051     0         0    .           92,224
+                   4 start (stopped)
+c7o   051d2dc-     tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
+c8    051d2dc      tree stage trial    +0.053    0.0       +0.080     .         .    .           92,224
+r21   cfff498      new full outline,   -1.29     -49.5     .          0         0    .           92,224
+                   routed
+r21   cfff498      ECO end, sign-off   +0.056    0.0       +0.071     0         0    1.76        92,224
+                   PASS, own skew
+                   check FAIL (0.628)
+n21   051d2dc      new second          -0.76     -24.7     .          0         0    .           92,224
+                   revision, routed
+n21   051d2dc      ECO end, sign-off   +0.063    0.0       +0.080     0         0    1.75        92,224
+                   PASS, own checks
+                   PASS
+r21s  f5cd721      skew step on r21,   +0.051    0.0       +0.069     .         0    1.76        92,224
+                   sign-off PASS, own
+                   checks PASS
+====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
 r14's stitched netlist, with the core 3,210.72 um wide (48% of r14's
@@ -126,8 +135,11 @@ table), c8 with commit 051d2dc's flow. Run r21's tree stage, on its own
 placement, gave c8's figures exactly.
 
 Runs r21 and n21 (r21_sized.rst) build both revisions on the outlines of
-release 1.1; their rows are the flow's final report after routing, before
-the ECO stage.
+release 1.1; their first rows are the flow's final report after routing,
+before the ECO stage, their second rows sign-off's figures. Run r21s is
+the skew step (flow/skew.tcl) on r21's final routed database, with the
+rest of the eco recipe after it; its row is sign-off's (r21_sized.rst,
+section 6).
 
 2 Records
 =========

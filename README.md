@@ -25,13 +25,16 @@ r19n and n19d byte for byte, and its sign-off figures equal theirs, so
 the figures below that name r19 and n19d are release 1.0's. The full
 outline was first signed off by run r19 (runs/r19_clean.rst), with r19n
 adding the notch filler's 3 Metal2 patches, and the second revision by run
-n19d (runs/n19_narrow.rst). runs/signoff.csv holds r18's and n19d's
-figures (`--record`), which run v1 repeats.
+n19d (runs/n19_narrow.rst). At commit 92e2749 runs/signoff.csv holds
+r18's and n19d's figures (`--record`), which run v1 repeats; at HEAD it
+holds r21s's and n21's.
 
-HEAD is open: release 1.1, which sizes the clock tree to its loads so that
-busy power is at most 85 mW on each revision with every target of 1.0
-unchanged, is built (runs r21 and n21) but not signed off or released
-yet. At HEAD:
+HEAD is open: release 1.1 sizes the clock tree to its loads so that busy
+power is at most 85 mW on each revision, with every target of release 1.0
+unchanged. Both revisions are built and each gives SIGNOFF PASS with
+every own check passing (runs r21s and n21, runs/r21_sized.rst), but the
+clean-checkout release run has not been made, so 1.1 is not declared. At
+HEAD:
 
 - Done: the buffer sizing rule and the clock transition limits (0.29,
   0.25 and 0.20 ns at the slow, typical and fast corners) in the Design
@@ -41,53 +44,52 @@ yet. At HEAD:
   check_clocks at all three corners against them, failing where a pin is
   over or no limit is set; the tree built to the rule (flow/hooks); busy
   power at most 85 mW as a goal of both sign-off configurations, with the
-  clock network's share; the full outline's feed points checked against
-  its placement as the second revision's are.
-- Trials c1 to c7 at the tree stage (runs/c7_clock_sizing.rst): on the
-  placement estimate with run v1's activity, the clock network falls from
-  39.76 to 18.32 mW on the full outline, about 80 mW for the block at
-  sign-off, with the insertion delay and skew of release 1.0's tree.
-- Runs r20 and n20 (runs/r20_routed.rst) route commit 03803cd's tree on
-  release 1.0's outlines. r20's ECO stage ended at setup +0.038 ns and
-  hold +0.075 ns on its own extraction, with a clock skew of 0.699 ns at
-  the slow corner against 0.6 ns: the lanes' middle levels at
-  sg13g2_buf_8 met their slew target on about 150 fF of wire but took
-  0.05 to 0.08 ns a level more than sg13g2_buf_16. Neither was signed
-  off.
-- The levels above the leaves are now sized to 0.12 ns at the tree's own
-  inputs, for their delay as well as their slew, and the ECO stage sizes
-  clock drivers before it balances the branches (commit cfff498). On the
-  new outline's placement this takes the slow corner's skew from 0.388 to
-  0.338 ns on the estimate for 0.27 mW (trial c8, runs/c8_upper_target.rst).
-- The sized tree frees about 100,000 um2: run r20's final layout holds
-  41.88% of release 1.0's core. Both outlines are derived from that area
+  clock network's share; the feed points of both grids checked against
+  their placements.
+- Trials c1 to c8 at the tree stage (runs/c7_clock_sizing.rst,
+  runs/c8_upper_target.rst) took the clock network from 39.76 to about
+  18.5 mW on the placement estimate. Runs r20 and n20
+  (runs/r20_routed.rst) showed a skew of 0.699 ns on the sized tree, so
+  the levels above the leaves are sized to 0.12 ns at the tree's own
+  inputs and the ECO stage sizes clock drivers before it balances the
+  branches (commit cfff498).
+- Both outlines are derived from run r20's final area
   (runs/r20_utilization.txt): the full outline by scripts/full_outline.py
-  (Design Specification, section 10), core 3,531.84 x 2,354.94 um at
-  42.999%, die 3,552.00 x 2,377.62 um; the second revision by
-  scripts/narrow_outline.py (section 11), core 3,164.16 x 2,354.94 um at
-  47.995%, die 3,184.32 x 2,377.62 um, so that both build side by side.
-  make narrow-width checks that width against r20's area, and that it
-  puts the full outline's own final area at 48% in whole percent. The
-  feed points of both grids are written from runs r21's and n21's
-  placements.
-- Global route takes up to 100 rounds of rip-up and reroute: n21's first
-  global route stopped after the stock 30 with 34 gcells over capacity on
-  Metal5 above memory 3, and reached none after 38 (trial t11).
-- Runs r21 and n21 (runs/r21_sized.rst) build both revisions on these
-  outlines. r21 began at commit cfff498 and n21 at 051d2dc; their flows
-  equal cc80cb9's, since r21's global route ended its rounds after 15
-  and n21's global route was taken from trial t11, which ran with
-  cc80cb9's setting. r21's ECO stage ended at setup +0.056 ns and hold
-  +0.071 ns on its own extraction, at 43.06% utilization; its busy power
-  is 80.50 mW by the sum of sign-off's power by instance
-  (power/instances.tsv; goal 85 mW). When this was written r21's
-  `signoff run` had passed 27 checks, electrical, slack, clocks, power,
-  ir, lvs and rtl among them, with drc still running and goals and
-  record after it; its own checks had not run. n21's ECO stage had
-  ended at setup +0.063 ns and hold +0.080 ns on its own extraction and
-  was writing its GDS; it is not signed off.
-- Open: the sign-off of r21 and n21 and their own checks, and then the
-  clean-checkout release run of both revisions.
+  (Design Specification, section 10), core 3,531.84 x 2,354.94 um, die
+  3,552.00 x 2,377.62 um; the second revision by scripts/narrow_outline.py
+  (section 11), core 3,164.16 x 2,354.94 um, die 3,184.32 x 2,377.62 um.
+  make narrow-width checks that width against r20's area and that it puts
+  the full outline's own final area at 48% in whole percent. Global route
+  takes up to 100 rounds (n21 needed 38).
+- Run r21, the full outline (commit cfff498's flow): SIGNOFF PASS with 29
+  checks, and busy power 80.50 mW with the clock network at 20.10 mW
+  (24.97%), but its own clock check failed: skew 0.628 ns at the slow
+  corner against 0.6 ns. The ECO stage balances branch means, and single
+  flip-flops hung on a branch's upper buffers arrived 0.2 ns early.
+- The skew step (flow/skew.tcl, commit f5cd721) runs after the ECO stage:
+  each flip-flop more than 0.55 ns ahead of its clock's latest gets a
+  buffer of its own. Run r21s, the step on r21's routed database, held
+  back 14 flip-flops. Its `signoff run` (commit f5cd721) gives SIGNOFF
+  PASS with 29 checks, drc included: busy power 80.52 mW with the clock
+  network at 20.12 mW (24.99%), setup +0.051 ns, hold +0.069 ns. Every
+  own check passes: skew 0.566 ns, insertion 2.939 ns, memory advance
+  0.159 ns, utilization 43.06%, idle 3.89%, scan, reset, feed points.
+- Run n21, the second revision (commit 051d2dc's flow, which equals
+  f5cd721's for it: the skew step changes nothing on n21): busy power
+  79.86 mW with the clock network at 19.88 mW (24.89%); every own check
+  passes (skew 0.504 ns, insertion 2.854 ns, memory advance 0.162 ns,
+  utilization 47.92%, idle 3.28%, scan, reset, pin order, width), and
+  its `signoff run` gives SIGNOFF PASS with 30 checks, drc and frozen
+  included: setup +0.063 ns, hold +0.080 ns.
+- Sign-off runs one at a time (commit fc49010): run n21's first sign-off,
+  beside r21's, was stopped by the kernel for want of memory.
+- Open: the release run, `make SIGNOFF_FLAGS=--release` from a clean
+  clone. On r21's and n21's timings it takes about 8 hours: the two
+  flows side by side to the end of r21's ECO stage 4 h 45 min, the skew
+  step 30 min, then two sign-offs of 60 to 100 min each, one after the
+  other, the own checks and the views. That is more than one session, so
+  it is to be started in one session and resumed by the same command in
+  the next, from the same clone and build folder, and recorded so.
 
 signoff/pending is empty. Figures below name their runs.
 
@@ -149,11 +151,12 @@ Closed in release 1.0:
 
 Open:
 
-- The second revision's setup margin is thin (+0.008 ns at the slow
-  corner, 8 ps), and its earliest memory clock is 0.237 ns ahead of the
-  register mean against 0.25 ns.
-- Release 1.1 (see Status): new outlines for both revisions, their
-  builds and sign-off, and the release run.
+- In release 1.0 the second revision's setup margin is thin (+0.008 ns
+  at the slow corner), and its earliest memory clock is 0.237 ns ahead of
+  the register mean against 0.25 ns; n21 has +0.063 ns and 0.162 ns.
+- Release 1.1 (see Status): the release run.
+- The skew step's margin on r21s is 34 ps (0.566 ns against 0.6 ns); the
+  ECO stage's balance still reads branch means only.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
   help in its trial (run n19m): after repair it sees repair's own
   estimate, so in round 2 it found no endpoint to mend.
@@ -220,7 +223,10 @@ still over an antenna ratio gets a buffer halfway to its failing pin.
 Each round's start database and SPEF are kept. A repair step that stops
 ends the session, and make resumes the stage at that round's start in a
 new session (the second revision's round 5, runs n18 and n19). After the
-stage, each gap narrower than the layer's spacing between two shapes of
+stage, each flip-flop more than 0.55 ns ahead of its clock's latest gets
+a buffer of its own where its slack allows (flow/skew.tcl, run r21s;
+Design Specification, section 9.1). Then each gap narrower than the
+layer's spacing between two shapes of
 one net gets a patch of the net's metal (flow/notches.py; run n19d's
 sign-off failed on one such notch on Metal5). Fill, the flow's final
 report and GDS follow. Runs r11 to r19 and n18 to n19 record it.
@@ -228,35 +234,36 @@ report and GDS follow. Runs r11 to r19 and n18 to n19 record it.
 ## Targets
 
 The targets of the specification are listed against the measured figures
-in the following table. Each figure names the run that produced it: the
-full outline's come from run r19, `make signoff` from a clean checkout of
-commit 3d8aeb6; the second revision's from run n19d, signed off from a
-clone of commit 19f4eca with the eco recipe, notch filler and Makefile of
-commit fafe849 (runs/n19_narrow.rst). The release run v1, at commit
-92e2749, gave the same figures for both revisions (runs/v1_release.rst).
-These are release 1.0's figures; busy power at most 85 mW is release
-1.1's goal, and release 1.1 has no signed-off figures yet.
+in the following table. Release 1.0's columns are run v1, `make
+SIGNOFF_FLAGS=--release` from a clean clone of commit 92e2749, which
+rebuilds release 1.0 with the same command (runs/v1_release.rst); its
+figures equal those of runs r19 and n19d. Release 1.1's columns are the
+runs at HEAD, which are not a release run yet: r21s, the full outline
+(runs r21 and r21s, flows of commits cfff498 and f5cd721), and n21, the
+second revision (flow of commit 051d2dc, equal to f5cd721's for it),
+each with its own `signoff run` and own checks (runs/r21_sized.rst).
 
-| Target | Specification | Full outline, r19 (3d8aeb6) | Second revision, n19d | Source |
-|---|---|---|---|---|
-| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | 71,628 | bench workload (slot_cycles), each sign-off |
-| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | +0.008 ns | sign-off slack |
-| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | +0.062 ns (fast) | sign-off slack |
-| APB clock | 20 ns | no failing pclk path | no failing pclk path | sign-off slack |
-| Electrical, every corner | no pin over its limit | none | none | sign-off electrical |
-| Clock slew, typical | at most 150 ps | passes (146 ps) | passes (146 ps) | sign-off clocks |
-| Scan shift | 25 MHz, chains within 10% | every chain flushed | every chain flushed | own check scan_shift |
-| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | 2.732 ns slow, 1.215 ns fast | own check on sign-off's SPEF |
-| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | 0.445 ns slow, 0.229 ns fast | own check |
-| Macro clock advance | at most 0.25 ns | 0.169 ns | 0.237 ns | own check |
-| Busy power, typical corner | at most 85 mW (release 1.1) | 101.66 mW | 101.49 mW | sign-off power |
-| Clock network power | reported | 40.94 mW (40.3% of busy) | 41.16 mW (40.6%) | sign-off power |
-| Idle power | at most 15% of busy | 3.29% (3.075 of 93.401 mW) | 3.21% (2.994 of 93.276 mW) | own check idle_power |
-| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | 0.06% VDD, 0.07% VSS | sign-off ir |
-| Antenna, opens, lvs, drc | none | none | none | sign-off |
-| Utilization | 43% (full), 48% (second revision) | 43.04% | 47.97% | own check utilization |
-| Outline (die) | 1.5:1 at 43%; second revision: strip off the east edge at 48% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um | sign-off goals; Design Specification, section 11 |
-| Logic cells | planned 93,000, bar 186,000 | 92,224 | 92,224 (same netlist) | sign-off size |
+| Target | Specification | 1.0 full, v1 | 1.0 second, v1 | 1.1 full, r21s | 1.1 second, n21 | Source |
+|---|---|---|---|---|---|---|
+| Cycles per timeslot, 24 codes | at most 78,000 | 71,628 | 71,628 | 71,628 | 71,628 | bench workload (slot_cycles), each sign-off |
+| Core clock, slow corner | 8.333 ns, WNS >= 0 | +0.047 ns | +0.008 ns | +0.0510 ns | +0.063 ns | sign-off slack |
+| Hold, every corner | WNS >= 0 | +0.074 ns (fast) | +0.062 ns (fast) | +0.0690 ns (fast) | +0.080 ns (fast) | sign-off slack |
+| APB clock | 20 ns | no failing pclk path | no failing pclk path | no failing pclk path | no failing pclk path | sign-off slack |
+| Electrical, every corner | no pin over its limit | none | none | none | none | sign-off electrical |
+| Clock slew at registers, typical | at most 150 ps | 146 ps | 146 ps | 101.9 ps | 110 ps | sign-off clocks |
+| Clock slew on the clock network | 0.29 / 0.25 / 0.20 ns (slow / typical / fast, release 1.1) | 0.263 / 0.205 / 0.167 ns | 0.411 / 0.250 / 0.174 ns (over) | 0.266 / 0.203 / 0.168 ns | 0.238 / 0.187 / 0.153 ns | own check on sign-off's SPEF |
+| Scan shift | 25 MHz, chains within 10% | every chain flushed | every chain flushed | every chain flushed | every chain flushed | own check scan_shift |
+| Clock insertion delay | at most 3.0 ns | 2.802 ns slow, 1.250 ns fast | 2.732 ns slow, 1.215 ns fast | 2.939 ns slow, 1.289 ns fast | 2.854 ns slow, 1.298 ns fast | own check on sign-off's SPEF |
+| Clock skew | at most 0.6 ns | 0.507 ns slow, 0.268 ns fast | 0.445 ns slow, 0.229 ns fast | 0.566 ns slow, 0.276 ns fast | 0.504 ns slow, 0.275 ns fast | own check |
+| Macro clock advance | at most 0.25 ns | 0.169 ns | 0.237 ns | 0.159 ns | 0.162 ns | own check |
+| Busy power, typical corner | at most 85 mW (release 1.1) | 101.66 mW | 101.49 mW | 80.52 mW | 79.86 mW | sign-off power |
+| Clock network power | reported | 40.94 mW (40.3% of busy) | 41.16 mW (40.6%) | 20.12 mW (24.99%) | 19.88 mW (24.89%) | sign-off power |
+| Idle power | at most 15% of busy | 3.29% | 3.21% | 3.89% | 3.28% | own check idle_power |
+| Static IR drop | at most 2% per rail | 0.09% VDD, 0.08% VSS | 0.06% VDD, 0.07% VSS | 0.074% VDD, 0.079% VSS | 0.053% VDD, 0.057% VSS | sign-off ir |
+| Antenna, opens, lvs, drc | none | none | none | none | none | sign-off |
+| Utilization | 43% (full), 48% (second revision) | 43.04% | 47.97% | 43.06% | 47.92% | own check utilization |
+| Outline (die) | 1.5:1 at 43%; second revision: strip off the east edge at 48% | 3,600.48 x 2,407.86 um | 3,230.88 x 2,407.86 um | 3,552.00 x 2,377.62 um | 3,184.32 x 2,377.62 um | sign-off goals; Design Specification, sections 10 and 11 |
+| Logic cells | planned 93,000, bar 186,000 | 92,224 | 92,224 (same netlist) | 92,224 | 92,224 (same netlist) | sign-off size |
 
 ## Documents
 
@@ -283,7 +290,7 @@ project's sign-off.
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | clock tree, routing, fill, final report and GDS |
-| `make eco` | repair on the routed database (resumed at a round whose repair stops), notch filler, final report and GDS |
+| `make eco` | repair on the routed database (resumed at a round whose repair stops), skew step, notch filler, final report and GDS |
 | `make notches-case` | the notch filler on its case, and on the case closed |
 | `make signoff` | both revisions side by side to GDS, `signoff run` on each, then every own check and its bad input (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make signoff-full`, `make signoff-narrow` | the same for one revision |
