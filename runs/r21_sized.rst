@@ -314,4 +314,7 @@ step leaves n21 as it was.
 
 The release run, `make SIGNOFF_FLAGS=--release` from a clean clone, was
 started at commit fc49010 at 12:35 and stopped a minute later, in
-synthesis, once r21's skew miss was found; it has not been made since.
+synthesis, once r21's skew miss was found. It was started again from a
+clean clone of commit 83d165a at 16:23, with an empty build folder, and
+had not ended when this record was written; the clean-checkout CI run of
+that commit ran beside its first 20 minutes.

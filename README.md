@@ -88,8 +88,12 @@ HEAD:
   flows side by side to the end of r21's ECO stage 4 h 45 min, the skew
   step 30 min, then two sign-offs of 60 to 100 min each, one after the
   other, the own checks and the views. That is more than one session, so
-  it is to be started in one session and resumed by the same command in
-  the next, from the same clone and build folder, and recorded so.
+  it is started in one session and resumed by the same command in the
+  next, from the same clone and build folder, and recorded so. It was
+  started from a clean clone of commit 83d165a at 16:23 on 27 December,
+  with an empty build folder and the lock beside the clone, and had not
+  ended at this commit; later commits change only the README and run
+  records.
 
 signoff/pending is empty. Figures below name their runs.
 
