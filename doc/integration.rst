@@ -53,9 +53,9 @@ The pin table of each revision is generated from its final layout by
 ===================
 
 ``clk`` (120 MHz) and ``pclk`` (50 MHz) enter on the north edge and are
-asynchronous to each other. The chip balances its own tree to the block's
-insertion delay, measured from the clock pin to the registers' and
-memories' clock pins on sign-off's parasitics (own check
+asynchronous to each other. The insertion delay in the following table is
+the latest arrival over every register and memory clock pin of the clock,
+measured from the clock pin on sign-off's parasitics (own check
 scripts/check_clocks.py, each corner in a session of its own):
 
 .. list-table::
@@ -87,17 +87,22 @@ scripts/check_clocks.py, each corner in a session of its own):
      - 0.462 ns
      - 0.033 ns
 
-The insertion delay is the mean arrival at the registers; the block's
-limits are 3.0 ns insertion and 0.6 ns skew at each corner, and no memory
-is clocked more than 0.25 ns ahead of the registers' mean (run r19: the
-earliest memory 0.169 ns ahead at slow, 0.091 ns at fast; run n19d: 0.237
-and 0.114 ns). Scan mode has the same tree and the same figures.
+Sign-off counts the block's port budgets from the registers' mean arrival
+of each clock, so the chip balances its tree to that mean, not to the
+insertion delay. The block's limits are 3.0 ns insertion and 0.6 ns skew
+at each corner, and no memory is clocked more than 0.25 ns ahead of the
+registers' mean arrival (run r19: the earliest memory 0.169 ns ahead at
+slow, 0.091 ns at fast; run n19d: 0.237 and 0.114 ns). Scan mode has the
+same tree and the same figures.
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously, for at least
 80 ns (4 cycles of ``pclk``) each, and are released through two-stage
 synchronizers (Interface Specification, section 6). The core leaves reset
-at the second rising edge of ``clk`` after ``rst_n`` rises. Both must be
-held low at power-up until both clocks run.
+at the second rising edge of ``clk`` after ``rst_n`` rises. The chip's APB
+master must not start a transfer before the APB side leaves reset, at the
+second rising edge of ``pclk`` after ``presetn`` rises (Interface
+Specification, section 6.2). Both resets must be held low at power-up until
+both clocks run.
 
 4 Idle behaviour and wake
 =========================
@@ -195,7 +200,7 @@ geranium_jd_slow.lib   timing model, slow corner, written with only that
 geranium_jd_typ.lib    timing model, typical corner
 geranium_jd_fast.lib   timing model, fast corner
 geranium_jd.v          netlist
-*.spef                 parasitics of each corner from sign-off's extraction
+\*.spef                parasitics of each corner from sign-off's extraction
 geranium_jd_func.sdc   functional constraints as the timer holds them,
                        every value resolved, no file sourced
 geranium_jd_shift.sdc  scan shift constraints, written in the same way

@@ -74,7 +74,8 @@ in the order of transfer. ``rx_valid`` may be high or low in any cycle, and
 ``rx_ready`` may fall in any cycle.
 
 ``rx_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0,
-and while both slot buffers hold timeslots that are not yet fully processed.
+and while both slot buffers hold complete timeslots whose last soft symbol
+has not been transferred.
 It does not depend on ``rx_valid`` in the same cycle.
 
 3.2 Timeslot framing
@@ -96,8 +97,9 @@ Chips        Length      Contents
 The slot writer fills one slot buffer at a time. The rules are:
 
 #. A chip with ``rx_first`` high is always written as chip 0 of the buffer
-   being filled. Chips already written there are discarded, the timeslot is
-   not processed, its configuration is not copied, and STATUS.RESTART is set.
+   being filled, and chips already written there are discarded. Where this
+   discards an open timeslot, that timeslot is not processed, its
+   configuration is not copied, and STATUS.RESTART is set.
 #. After chip 863 the buffer is complete. The working configuration is copied
    into that buffer's configuration copy in the same cycle, and the buffer is
    queued for processing. The writer then takes the other buffer.
@@ -106,8 +108,10 @@ The slot writer fills one slot buffer at a time. The rules are:
    ``rx_first`` high up to its chip 863.
 #. After a core reset no timeslot is open.
 
-A buffer is free again once the last soft symbol of its timeslot has been
-transferred. With both buffers occupied ``rx_ready`` is low.
+A buffer is free again two cycles after the last soft symbol of its
+timeslot has been transferred, so a chip can enter it from the third rising
+edge of ``clk`` after that transfer. With both buffers occupied
+``rx_ready`` is low.
 
 4 Symbol port
 =============
@@ -157,6 +161,8 @@ addresses. Every field not listed reads 0 and ignores writes. The Reset
 column gives the value after a core reset. Registers marked per-slot are
 copied into a slot buffer's configuration copy when that buffer's chip 863
 is written (section 3.2), and the timeslot is processed with its copy.
+MIDc and SCRAMc are not copied. A timeslot uses the values that they hold
+while it is processed (section 5.3).
 
 ==============  ==========  ====  ==========  =============================================
 Address         Name        Type  Reset       Fields
@@ -193,7 +199,10 @@ section 3.2. Both are cleared by writing 1. STATUS.BUSY is high while a
 timeslot is in processing or output, STATUS.QUEUED while a completed timeslot
 waits to start, and STATUS.SLOTS counts timeslots whose last soft symbol has
 been transferred, modulo 256. STATUS.CLOCK is 1 while the core clock runs
-and 0 while it is stopped (section 7).
+and 0 while it is stopped (section 7). A STATUS read returns the bits of
+one ``clk`` cycle between its setup phase and ``apb_pready``. BUSY, QUEUED,
+RESTART and SLOTS follow the events that define them within two cycles of
+``clk``.
 
 5.3 Accesses that meet
 ----------------------
@@ -230,21 +239,26 @@ During a core reset ``rx_ready`` and ``sym_valid`` are low, every APB access
 ends with ``apb_pslverr``, and all registers return to their reset values.
 The timeslot being received, queued or processed is lost. The APB side
 keeps working and answers every access with an error until the core is out
-of reset. After the core reset ends, the first APB access that starts after
-the APB side has seen the release completes normally, and chips are accepted
-from the second cycle after release (rule 3 of section 3.2 then drops them
-until ``rx_first``).
+of reset. An APB access whose setup phase is sampled after the edge at
+which the core leaves reset completes normally. Chips are accepted again
+once CONTROL.ENABLE is set (rule 3 of section 3.2 then drops them until
+``rx_first``).
 
 6.2 APB reset
 -------------
 
 ``presetn`` asserts asynchronously and is released through a two-stage
 synchronizer on ``pclk``. The minimum assertion is 4 cycles of ``pclk``
-(80 ns). An APB reset alone leaves the core running: registers, timeslots
-and the slot and symbol ports are unaffected. An access in flight when
-``presetn`` asserts is abandoned. A write abandoned in this way has been
-performed once or not at all, and never twice. ``apb_pready`` is low while
-``presetn`` is low and during the release.
+(80 ns). The APB side leaves reset at the second rising edge of ``pclk``
+after ``presetn`` rises. A master must not start a transfer before then, so
+the first setup phase is sampled at the third rising edge at the earliest,
+or at the fourth where ``presetn`` rises within the setup time of the first
+synchronizer stage. An APB reset alone leaves the core running: registers,
+timeslots and the slot and symbol ports are unaffected. An access in flight
+when ``presetn`` asserts is abandoned. A write abandoned in this way has
+been performed once or not at all before the next access starts, and never
+twice. ``apb_pready`` is low while ``presetn`` is low and until the APB
+side leaves reset.
 
 6.3 Both resets
 ---------------
