@@ -89,7 +89,7 @@ def main():
     for problem in problems:
         print(problem if problem.startswith("FAIL: ") else f"FAIL: {problem}")
     print()
-    print(f"{'clock':6s} {'mode':6s} {'corner':7s} {'regs':>6s} {'macros':>6s} {'insertion_ns':>12s} {'skew_ns':>8s} "
+    print(f"{'clock':6s} {'mode':6s} {'corner':7s} {'regs':>6s} {'macros':>6s} {'insertion_ns':>12s} {'reg_mean_ns':>12s} {'skew_ns':>8s} "
           f"{'macro_offset_ns':>16s} {'slew_ns':>10s} {'slew_limit':>10s}  verdict")
     for row in sorted(table, key=lambda row: (CLOCKS.index(row.split()[0]), row.split()[1], row.split()[2])):
         print(row)

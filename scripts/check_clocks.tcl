@@ -252,6 +252,9 @@ foreach pin $network {
 
 puts "check_clocks $mode $corner: $parasitics, [llength [all_registers -clock_pins]] clock pins, $gates clock gates left out"
 
+# Each row gives the insertion delay, the latest arrival over every register
+# and memory clock pin of the clock, and the registers' mean arrival, from
+# which the port budgets count (constraints/ports.sdc).
 set rows {}
 
 foreach clock [lsort [dict keys $sinks]] {
@@ -318,8 +321,13 @@ foreach clock [lsort [dict keys $sinks]] {
   }
 
   set verdict [expr {$failures == $before ? "PASS" : "FAIL"}]
-  lappend rows [format "%-6s %-6s %-7s %6d %6d %12.3f %8.3f %16s %10s %10s  %s" \
-    $clock $mode $corner [llength $registers] [llength $macros] $insertion $skew $offset_text $slew_text $limit_text $verdict]
+  set mean_text "-"
+  if {[llength $registers]} {
+    set mean_text [format %.3f $mean]
+  }
+  lappend rows [format "%-6s %-6s %-7s %6d %6d %12.3f %12s %8.3f %16s %10s %10s  %s" \
+    $clock $mode $corner [llength $registers] [llength $macros] $insertion $mean_text $skew $offset_text $slew_text \
+    $limit_text $verdict]
 }
 
 # ----------------------------------------------------------------------------
@@ -343,8 +351,8 @@ if {[llength $ideal]} {
 # ----------------------------------------------------------------------------
 
 puts ""
-puts [format "%-6s %-6s %-7s %6s %6s %12s %8s %16s %10s %10s  %s" \
-  clock mode corner regs macros insertion_ns skew_ns macro_offset_ns slew_ns slew_limit verdict]
+puts [format "%-6s %-6s %-7s %6s %6s %12s %12s %8s %16s %10s %10s  %s" \
+  clock mode corner regs macros insertion_ns reg_mean_ns skew_ns macro_offset_ns slew_ns slew_limit verdict]
 puts [join $rows \n]
 puts ""
 
