@@ -102,14 +102,6 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ignored (Geranium-JD Interface Specification, section 2)"
 
-# Synthesis maps each unpacked accumulator array to a memory and widens it by
-# 16 before mapping it to flip-flops, so their names carry a flattened word
-# and bit index that pairs them with the wrong slots of the RTL. They are
-# proved by behaviour instead.
-[[retimed]]
-registers = ["u_midamble_estimator.u_correlator.acc_re*", "u_midamble_estimator.u_correlator.acc_im*"]
-reason    = "synthesis widens the accumulator memories by 16, so the flip-flop names index a flattened word, not the RTL's slot"
-
 # Busy power at the typical corner over the workload's busy window, and the
 # clock network's share of it (Design Specification, section 9.2)
 [[goal]]

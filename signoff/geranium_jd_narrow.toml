@@ -116,14 +116,6 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ignored (Geranium-JD Interface Specification, section 2)"
 
-# Synthesis maps each unpacked accumulator array to a memory and widens it by
-# 16 before mapping it to flip-flops, so their names carry a flattened word
-# and bit index that pairs them with the wrong slots of the RTL. They are
-# proved by behaviour instead.
-[[retimed]]
-registers = ["u_midamble_estimator.u_correlator.acc_re*", "u_midamble_estimator.u_correlator.acc_im*"]
-reason    = "synthesis widens the accumulator memories by 16, so the flip-flop names index a flattened word, not the RTL's slot"
-
 # Second revision's outline: core 3,164.16 x 2,354.94 um at 48%, die
 # 3,184.32 x 2,377.62 um = 7,571,102.9 um2, from the final area of run r20,
 # from which the full outline is derived too (Design Specification,
