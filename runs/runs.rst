@@ -89,6 +89,10 @@ n21   051d2dc      ECO end, sign-off   +0.063    0.0       +0.080     0         
 r21s  f5cd721      skew step on r21,   +0.051    0.0       +0.069     .         0    1.76        92,224
                    sign-off PASS, own
                    checks PASS
+r22   9ed90a3      full outline,       -1.29     -49.5     .          0         0    .           92,224
+                   routed; rtl check
+n22   9ed90a3      second revision,    -0.76     -24.7     .          0         0    .           92,224
+                   routed; rtl check
 ====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -141,6 +145,11 @@ the skew step (flow/skew.tcl) on r21's final routed database, with the
 rest of the eco recipe after it; its row is sign-off's (r21_sized.rst,
 section 6).
 
+Runs r22 and n22 (r22_rtl.rst) rebuild r21s's and n21's flow to check the
+rtl proof without the correlator accumulators' entry; their rows are the
+flow's final report after routing, equal to r21's and n21's. Their ECO
+stages had not ended when the record was written.
+
 2 Records
 =========
 
@@ -168,3 +177,4 @@ section 6).
 * r20_routed.rst
 * c8_upper_target.rst
 * r21_sized.rst
+* r22_rtl.rst

@@ -87,13 +87,33 @@ HEAD:
   clone. On r21's and n21's timings it takes about 8 hours: the two
   flows side by side to the end of r21's ECO stage 4 h 45 min, the skew
   step 30 min, then two sign-offs of 60 to 100 min each, one after the
-  other, the own checks and the views. That is more than one session, so
-  it is started in one session and resumed by the same command in the
-  next, from the same clone and build folder, and recorded so. It was
-  started from a clean clone of commit 83d165a at 16:23 on 27 December,
-  with an empty build folder and the lock beside the clone, and had not
-  ended at this commit; later commits change only the README and run
-  records.
+  other, the own checks and the views. One was started from a clean
+  clone of commit 83d165a at 16:23 on 27 December, with an empty build
+  folder; its clone and build folder were lost while both ECO stages
+  were running, so it ended with no verdict. Both sign-off
+  configurations have changed since (the rtl item below), so the release
+  run is to be made from a later commit.
+- The rtl check covers the channel estimator's correlator accumulators
+  (`u_midamble_estimator.u_correlator.acc_re*` and `acc_im*`, 1,472
+  flip-flops) with the rest of the netlist: neither sign-off
+  configuration has a `[[retimed]]` entry (commit 648c625). Release 1.0
+  and runs r21s and n21 were signed off with an entry that left those
+  flip-flops, and what they feed, to the check's random runs. Without it,
+  `signoff run --only rtl` passes on run r22's placed netlist and on both
+  revisions' routed netlists before the ECO stage (runs r22 and n22,
+  runs/r22_rtl.rst): 12,845 of 12,848 registers' next states proved, the
+  accumulators among them, and the other 3 (the reciprocal square
+  root's) on the random runs. Open: the check on each revision's final
+  netlist, after the ECO stage and the skew step, which a rebuild reaches
+  about 5 hours after synthesis.
+- Open: the registers' mean arrival of each clock, corner and revision
+  beside the insertion delay in the Integration Notes, section 3. The
+  clock check prints it since commit d1de253, but the outputs of runs r19
+  and n19d, which the table names, were not kept; a rebuild of release
+  1.0 (commit 92e2749) to its ECO stage and sign-off's parasitics gives
+  them, and had not ended at this commit. The notes already name the
+  table's figure as the latest arrival and say that the chip balances its
+  tree to the registers' mean arrival.
 
 signoff/pending is empty. Figures below name their runs.
 
@@ -159,6 +179,9 @@ Open:
   at the slow corner), and its earliest memory clock is 0.237 ns ahead of
   the register mean against 0.25 ns; n21 has +0.063 ns and 0.162 ns.
 - Release 1.1 (see Status): the release run.
+- The rtl check without the `[[retimed]]` entry on each revision's final
+  netlist, and the registers' mean arrival in the Integration Notes,
+  section 3 (see Status).
 - The skew step's margin on r21s is 34 ps (0.566 ns against 0.6 ns); the
   ECO stage's balance still reads branch means only.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
