@@ -48,7 +48,8 @@ Netlist                      Verdict    Registers' next   Undecided   Random run
 r22 placed (3_3_place_gp)    PASS       12,845 of 12,848  3           0 of 64      2,766
 r22 routed, before ECO       PASS       12,845 of 12,848  3           0 of 64      3,238
 n22 routed, before ECO       PASS       12,845 of 12,848  3           0 of 64      3,187
-r22, n22 final (after ECO)   not run    .                 .           .            .
+r22 final (baseeco)          PASS       12,845 of 12,848  3           0 of 64      2,242
+n22 final (narroweco)        PASS       12,845 of 12,848  3           0 of 64      2,189
 ===========================  =========  ================  ==========  ===========  ======
 
 Each passing run also gives 12,518 of 12,518 registers' clocks and edges
@@ -66,13 +67,25 @@ are the reciprocal square root's (``u_solver_core.u_rsqrt.high[24]``,
 ``low[23]`` and ``root[15]``), as in run r13's check
 (runs/r13_route.rst), and rest on the random runs.
 
-3 Open
-======
+3 Final netlists
+================
 
-The check on each revision's final netlist, after the ECO stage, the skew
-step and the notch filler (variants ``baseeco`` and ``narroweco``), has
-not run: r22's ECO stage began at 03:52 and n22's at 03:58, and on
-r21's timing the stage and the skew step take about 3 h 35 min, which
-ran past the end of this record's work. The ECO stage changes cell
-sizes and adds buffers only, but that is what the check is to show, so
-the item stays open until it has run on both final netlists.
+The final netlists are those of variants ``baseeco`` and ``narroweco``:
+the ECO stage, the skew step, the notch filler and the flow's finish of
+the same rebuild, with ``make -j2 eco narrow`` and 8 threads. The ECO
+stage ran side by side with a rebuild of release 1.0 in a clone of its
+own. Each round's start read the same worst setup and hold slack as
+r21's and n21's (round 1: -2.121 / -0.121 ns and -1.486 / -0.085 ns;
+the last round: +0.056 / +0.079 ns after 4 rounds and +0.063 /
++0.080 ns after 5). The two rtl checks on the final netlists ran side
+by side, ``-j 4`` each, with ``-D variant=baseeco`` and with
+``-D full=base -D variant=narroweco``.
+
+Both pass with the same figures as the checks before the ECO stage:
+points.txt has the same 3 undecided registers and no accumulator
+flip-flop, and report.json gives 0 differences from the RTL in the
+64 random runs of 20,000 cycles.
+
+The rtl check without the entry therefore passes on the placed netlist,
+on both routed netlists and on both final netlists. No ``[[retimed]]``
+entry is needed, and signoff/pending gains no row.

@@ -148,7 +148,7 @@ section 6).
 Runs r22 and n22 (r22_rtl.rst) rebuild r21s's and n21's flow to check the
 rtl proof without the correlator accumulators' entry; their rows are the
 flow's final report after routing, equal to r21's and n21's. Their ECO
-stages had not ended when the record was written.
+stages then ran to the final netlists, on which the rtl check passes too.
 
 2 Records
 =========

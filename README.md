@@ -103,9 +103,9 @@ HEAD:
   revisions' routed netlists before the ECO stage (runs r22 and n22,
   runs/r22_rtl.rst): 12,845 of 12,848 registers' next states proved, the
   accumulators among them, and the other 3 (the reciprocal square
-  root's) on the random runs. Open: the check on each revision's final
-  netlist, after the ECO stage and the skew step, which a rebuild reaches
-  about 5 hours after synthesis.
+  root's) on the random runs. It passes on both revisions' final
+  netlists too, after the ECO stage and the skew step, with the same
+  figures (runs r22 and n22, variants `baseeco` and `narroweco`).
 - Open: the registers' mean arrival of each clock, corner and revision
   beside the insertion delay in the Integration Notes, section 3. The
   clock check prints it since commit d1de253, but the outputs of runs r19
@@ -179,9 +179,8 @@ Open:
   at the slow corner), and its earliest memory clock is 0.237 ns ahead of
   the register mean against 0.25 ns; n21 has +0.063 ns and 0.162 ns.
 - Release 1.1 (see Status): the release run.
-- The rtl check without the `[[retimed]]` entry on each revision's final
-  netlist, and the registers' mean arrival in the Integration Notes,
-  section 3 (see Status).
+- The registers' mean arrival in the Integration Notes, section 3 (see
+  Status).
 - The skew step's margin on r21s is 34 ps (0.566 ns against 0.6 ns); the
   ECO stage's balance still reads branch means only.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
