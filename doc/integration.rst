@@ -53,47 +53,69 @@ The pin table of each revision is generated from its final layout by
 ===================
 
 ``clk`` (120 MHz) and ``pclk`` (50 MHz) enter on the north edge and are
-asynchronous to each other. The insertion delay in the following table is
-the latest arrival over every register and memory clock pin of the clock,
+asynchronous to each other. The following table gives for each clock its
+latest arrival over every register and memory clock pin, which is the
+insertion delay of the Design Specification, section 9.1, the registers'
+mean arrival over the register clock pins alone, and the skew, each
 measured from the clock pin on sign-off's parasitics (own check
-scripts/check_clocks.py, each corner in a session of its own):
+scripts/check_clocks.py, each corner in a session of its own). The latest
+arrival and the skew are those of runs r19 and n19d, the block of release
+1.0. The registers' mean arrival is that of run v1b, a rebuild of release
+1.0 that did not reach the same final databases. The full outline's mean
+is measured on its final database and sign-off's parasitics; that
+database's ``clk`` latest arrival and skew lie within 7 ps of run r19's.
+The second revision's is measured on its database at the start of the ECO
+stage's round 3, with the stage's own extraction, scaled per corner as
+sign-off scales it; that database's ``clk`` latest arrival and skew lie
+within 11 ps of run n19d's. On both, the ``pclk`` figures equal those of
+runs r19 and n19d.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - Insertion delay, full outline (run r19)
-     - Skew, full outline (run r19)
-     - Insertion delay, second revision (run n19d)
-     - Skew, second revision (run n19d)
+     - Latest arrival, full outline
+     - Registers' mean arrival, full outline
+     - Skew, full outline
+     - Latest arrival, second revision
+     - Registers' mean arrival, second revision
+     - Skew, second revision
    * - ``clk``, slow (1.08 V, 125 C)
      - 2.802 ns
+     - 2.565 ns
      - 0.507 ns
      - 2.732 ns
+     - 2.520 ns
      - 0.445 ns
    * - ``clk``, fast (1.32 V, -40 C)
      - 1.250 ns
+     - 1.122 ns
      - 0.268 ns
      - 1.215 ns
+     - 1.099 ns
      - 0.229 ns
    * - ``pclk``, slow
      - 1.005 ns
+     - 0.976 ns
      - 0.114 ns
      - 1.068 ns
+     - 1.045 ns
      - 0.064 ns
    * - ``pclk``, fast
      - 0.440 ns
+     - 0.425 ns
      - 0.058 ns
      - 0.462 ns
+     - 0.450 ns
      - 0.033 ns
 
 Sign-off counts the block's port budgets from the registers' mean arrival
-of each clock, so the chip balances its tree to that mean, not to the
-insertion delay. The block's limits are 3.0 ns insertion and 0.6 ns skew
-at each corner, and no memory is clocked more than 0.25 ns ahead of the
-registers' mean arrival (run r19: the earliest memory 0.169 ns ahead at
-slow, 0.091 ns at fast; run n19d: 0.237 and 0.114 ns). Scan mode has the
-same tree and the same figures.
+of each clock, so the chip balances its tree to the registers' mean
+arrival, not to the latest arrival. The block's limits are 3.0 ns
+insertion and 0.6 ns skew at each corner, and no memory is clocked more
+than 0.25 ns ahead of the registers' mean arrival (run r19: the earliest
+memory 0.169 ns ahead at slow, 0.091 ns at fast; run n19d: 0.237 and
+0.114 ns). Scan mode has the same tree and the same figures.
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously, for at least
 80 ns (4 cycles of ``pclk``) each, and are released through two-stage

@@ -93,6 +93,14 @@ r22   9ed90a3      full outline,       -1.29     -49.5     .          0         
                    routed; rtl check
 n22   9ed90a3      second revision,    -0.76     -24.7     .          0         0    .           92,224
                    routed; rtl check
+v1b   92e2749+     rebuild of 1.0,     +0.044    0.0       +0.075     .         .    .           92,224
+                   ECO end (round 3
+                   resumed); clock
+                   check
+v1b   92e2749+     rebuild of 1.0,     -0.118    -0.6      +0.033     .         .    .           92,224
+                   narrow, ECO round
+                   3 start; clock
+                   check
 ====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -150,6 +158,13 @@ rtl proof without the correlator accumulators' entry; their rows are the
 flow's final report after routing, equal to r21's and n21's. Their ECO
 stages then ran to the final netlists, on which the rtl check passes too.
 
+Run v1b (v1b_clock_mean.rst) rebuilds release 1.0 in a clone of commit
+92e2749 whose clock check also prints the registers' mean arrival
+(92e2749+ in the table), to give that mean beside the figures of runs r19
+and n19d. Its rows are the ECO stage's own extraction: the full outline's
+stage end, after round 3 was resumed in a new session, and the second
+revision's round 3 start, where the run stopped.
+
 2 Records
 =========
 
@@ -178,3 +193,4 @@ stages then ran to the final netlists, on which the rtl check passes too.
 * c8_upper_target.rst
 * r21_sized.rst
 * r22_rtl.rst
+* v1b_clock_mean.rst
