@@ -163,7 +163,8 @@ Run v1b (v1b_clock_mean.rst) rebuilds release 1.0 in a clone of commit
 (92e2749+ in the table), to give that mean beside the figures of runs r19
 and n19d. Its rows are the ECO stage's own extraction: the full outline's
 stage end, after round 3 was resumed in a new session, and the second
-revision's round 3 start, where the run stopped.
+revision's round 3 start, whose database gives its figures; that stage
+was in its closing routing when the run was stopped.
 
 2 Records
 =========

@@ -101,10 +101,13 @@ repeated release 1.0's round starts::
     3 start   -0.118 / +0.033     -0.118 / +0.033
 
 Its antenna rounds ahead of round 1 took 1 h 31 min, round 1 35 minutes
-and round 2 77 minutes, so the stage could not reach its end (in release
-1.0 rounds 4 and 5 and a resumed round 5 follow) before this session's
-landing time, and no final database was made. The clock check ran on
-the kept databases of the round 2 and round 3 starts
+and round 2 77 minutes. Rounds 4 and 5 then started at -0.176 / +0.080
+and -0.033 / +0.081 as in release 1.0, round 5's repair_design stopped
+with RSZ-0074 on net16606 as in release 1.0, and the stage resumed round
+5 in a new session (start -0.033 / +0.055). It was still in the stage's
+closing routing at this session's landing time, so no final database was
+made. The clock check ran on the kept databases of the round 2 and round
+3 starts
 (``eco_round_N.odb``) with the SPEF of each corner that the stage wrote
 for that round (the stage's own extraction, capacitance scaled by 1.12
 and 0.88 as sign-off scales it). Both gave the same rows::
@@ -121,12 +124,20 @@ and 0.88 as sign-off scales it). Both gave the same rows::
     clk   fast  insertion 1.215, skew 0.229, earliest memory 0.114 ahead
     pclk        slow 1.068, fast 0.462
 
+The round 4 and round 5 start databases gave the same rows but for the
+``clk`` mean at the slow corner (2.521 ns). On the round 4 start database,
+sign-off's own extraction (``signoff run --only parasitics`` through a
+scratch variant folder whose ``6_final.odb`` names that database, PASS, 3
+of 3 items, 492 s) gave the same rows as the stage's extraction.
+
 The ``clk`` rows lie within 11 ps of n19d's final figures (latest
 arrival 7 and 11 ps later, skew 5 and 9 ps more, earliest memory 13 and
-7 ps nearer the mean). Round 2 did not change any figure of the check,
-so the difference comes from rounds 3 to 5 and the stage's end, which
-were not run here; which of their steps moves the ``clk`` arrivals was not
-examined. The ``pclk`` rows equal n19d's latest arrival and skew.
+7 ps nearer the mean). Rounds 2 to 4 moved no figure by more than
+1 ps, and the two extractions agree, so the difference comes from
+round 5 or the stage's end, which did not finish here. The record of run
+n19 (section 2) says that the stage's end routed three ``clk`` trunk nets
+again without the trunk rule; whether that step makes the difference was
+not examined. The ``pclk`` rows equal n19d's latest arrival and skew.
 
 4 Outcome
 =========
