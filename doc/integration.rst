@@ -60,15 +60,9 @@ mean arrival over the register clock pins alone, and the skew, each
 measured from the clock pin on sign-off's parasitics (own check
 scripts/check_clocks.py, each corner in a session of its own). The latest
 arrival and the skew are those of runs r19 and n19d, the block of release
-1.0. The registers' mean arrival is that of run v1b, a rebuild of release
-1.0 that did not reach the same final databases. The full outline's mean
-is measured on its final database and sign-off's parasitics; that
-database's ``clk`` latest arrival and skew lie within 7 ps of run r19's.
-The second revision's is measured on its database at the start of the ECO
-stage's round 3, with the stage's own extraction, scaled per corner as
-sign-off scales it; that database's ``clk`` latest arrival and skew lie
-within 11 ps of run n19d's. On both, the ``pclk`` figures equal those of
-runs r19 and n19d.
+1.0. The registers' mean arrival is that of run v1c, a rebuild of release
+1.0 whose final databases give the same latest arrival, skew and memory
+offsets on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +76,17 @@ runs r19 and n19d.
      - Skew, second revision
    * - ``clk``, slow (1.08 V, 125 C)
      - 2.802 ns
-     - 2.565 ns
+     - 2.564 ns
      - 0.507 ns
      - 2.732 ns
-     - 2.520 ns
+     - 2.528 ns
      - 0.445 ns
    * - ``clk``, fast (1.32 V, -40 C)
      - 1.250 ns
      - 1.122 ns
      - 0.268 ns
      - 1.215 ns
-     - 1.099 ns
+     - 1.103 ns
      - 0.229 ns
    * - ``pclk``, slow
      - 1.005 ns

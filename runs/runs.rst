@@ -101,6 +101,12 @@ v1b   92e2749+     rebuild of 1.0,     -0.118    -0.6      +0.033     .         
                    narrow, ECO round
                    3 start; clock
                    check
+v1c   92e2749+     rebuild of 1.0,     +0.047    0.0       +0.074     .         .    .           92,224
+                   ECO end; clock
+                   check
+v1c   92e2749+     rebuild of 1.0,     +0.008    0.0       +0.062     .         .    .           92,224
+                   narrow, ECO end;
+                   clock check
 ====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -166,6 +172,12 @@ stage end, after round 3 was resumed in a new session, and the second
 revision's round 3 start, whose database gives its figures; that stage
 was in its closing routing when the run was stopped.
 
+Run v1c (v1c_clock_mean.rst) runs both ECO stages of run v1b's clone
+again in one session, with no round resumed but the second revision's
+round 5, as release 1.0 did. Its rows are the ECO stage's own figures at
+the stage's end, equal to release 1.0's; its final databases give r19's
+and n19d's clock figures.
+
 2 Records
 =========
 
@@ -195,3 +207,4 @@ was in its closing routing when the run was stopped.
 * r21_sized.rst
 * r22_rtl.rst
 * v1b_clock_mean.rst
+* v1c_clock_mean.rst

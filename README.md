@@ -108,13 +108,10 @@ HEAD:
   figures (runs r22 and n22, variants `baseeco` and `narroweco`).
 - The Integration Notes, section 3, give the registers' mean arrival of
   each clock, corner and revision beside the latest arrival and skew of
-  runs r19 and n19d, from run v1b (runs/v1b_clock_mean.rst), a rebuild of
-  release 1.0 that did not reach the same final databases: the full
-  outline's from its final database, whose `clk` latest arrival and skew
-  lie within 7 ps of r19's, the second revision's from the start of its
-  ECO stage's round 3, within 11 ps of n19d's; the `pclk` figures of both
-  equal r19's and n19d's. The means of r19's and n19d's own databases
-  stay open (below).
+  runs r19 and n19d, from run v1c (runs/v1c_clock_mean.rst): a rebuild of
+  release 1.0 whose ECO stages repeated release 1.0's rounds and whose
+  final databases, on sign-off's parasitics, give r19's and n19d's latest
+  arrival, skew and memory offsets for both clocks at both corners.
 
 signoff/pending is empty. Figures below name their runs.
 
@@ -180,11 +177,6 @@ Open:
   at the slow corner), and its earliest memory clock is 0.237 ns ahead of
   the register mean against 0.25 ns; n21 has +0.063 ns and 0.162 ns.
 - Release 1.1 (see Status): the release run.
-- The registers' mean arrival of release 1.0's own databases (runs r19
-  and n19d): run v1b's `clk` means come from databases within 7 and 11 ps
-  of them (see Status). Measuring them needs a rebuild of release 1.0
-  whose ECO stages resume no round but the second revision's round 5,
-  as release 1.0's did.
 - The skew step's margin on r21s is 34 ps (0.566 ns against 0.6 ns); the
   ECO stage's balance still reads branch means only.
 - The slow-path mender of the ECO stage (ECO_SLOW_PATHS=1, off) did not
