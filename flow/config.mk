@@ -123,7 +123,7 @@ export CAP_MARGIN             = 15
 # Repair is done after the tree, so global routing goes straight on to the
 # antenna repair. Fill is placed ahead of detailed routing.
 export SKIP_INCREMENTAL_REPAIR      = 1
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/hooks/trunk_rule.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/hooks/pre_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/hooks/fill.tcl
 export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
