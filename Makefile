@@ -63,7 +63,8 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Gaps narrower than the spacing between two shapes of one net on one
 # layer are filled after the stage (flow/notches.py). Ahead of that, each
 # register far ahead of its clock's latest register gets a buffer of its
-# own (flow/skew.tcl); where none is that early, skew.tcl writes nothing.
+# own, and a trunk tap whose loads' slew is near the clock limit is split in
+# two (flow/skew.tcl); where neither is found, skew.tcl writes nothing.
 # A repair step that stops ends the stage's session with eco_resume.txt,
 # which names the round and its parasitics, and the stage resumes at that
 # round's start in a new session (flow/eco.tcl); each resume starts at a

@@ -1,5 +1,5 @@
 # ============================================================================
-# skew.tcl : early registers held back on the routed database
+# skew.tcl : early registers held back and loaded taps split on the routed database
 # ============================================================================
 
 # Run by 'make eco' after eco.tcl, ahead of the notch filler. The ECO
@@ -13,7 +13,9 @@
 # register gets an sg13g2_buf_2 of its own ahead of its clock pin, placed
 # beside it, if its hold slack and the setup slack of its outputs leave room
 # for the buffer's delay. The latest register, and so the insertion delay,
-# do not move. Where no register is that early, nothing is written.
+# do not move. A trunk tap whose loads see more than the clock slew limit
+# allows is split (section Trunk slew below). Where no register is that
+# early and no tap is over, nothing is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -148,7 +150,118 @@ foreach sink [lsort -real -index 1 $sinks] {
 }
 puts "skew: [expr {[llength $chosen] / 2}] registers held back, $kept kept for their slack"
 
-if {![llength $chosen]} {
+
+# ----------------------------------------------------------------------------
+# Trunk slew
+# ----------------------------------------------------------------------------
+
+# The SDC holds every clock-network pin to 0.29 ns at the slow corner
+# (constraints/clocks.sdc; Design Specification, section 9.1). The ECO
+# stage sizes and splits the clock drivers below the taps, but leaves the
+# trunk nets (the Metal5 rule) to the tree stage, whose taps are
+# sg13g2_buf_16, the largest buffer: a tap's loads, spread over its field,
+# see the slew of its whole wire. A trunk net with a load over 0.27 ns on
+# this extraction, 0.02 ns kept for the difference to sign-off's, gets a
+# second sg13g2_buf_16 beside its driver, fed from the driver's input net,
+# which drives the half of the loads farther from the driver on a trunk
+# net of its own. The copy stands at the same level of the trunk, so the
+# loads keep their number of cells to the root. Only the sixteen taps
+# (clk_trunk_4_*) are split: the nets above them run to two loads at one
+# place, where a second driver would run a second wire of the same length.
+# Another trunk net over the limit is reported and left as it is.
+set trunk_limit 0.27
+
+proc ::trunk_slews {} {
+  set slews {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst  0.0
+    set at     ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "skew: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        error "skew: no slew at [get_full_name $pin]"
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set at    [get_full_name $pin]
+      }
+    }
+    lappend slews [list $net $driver $worst $at]
+  }
+  return [lsort -real -decreasing -index 2 $slews]
+}
+
+proc ::report_trunk_slews {label} {
+  set slews [trunk_slews]
+  if {![llength $slews]} {
+    error "skew: no clock net carries the trunk rule"
+  }
+  lassign [lindex $slews 0] net driver worst at
+  puts [format "skew %s: worst trunk slew %.3f ns at %s (%s), %d trunk nets" \
+          $label $worst $at [$net getName] [llength $slews]]
+  return $slews
+}
+
+proc ::load_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The loads split at their median along the longer axis of their spread;
+# the half farther from the driver is returned.
+proc ::far_loads {loads driver_xy} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [load_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [load_center $iterm] $axis] $iterm]
+  }
+  set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+  set half   [expr {[llength $sorted] / 2}]
+  set low    [lrange $sorted 0 [expr {$half - 1}]]
+  set high   [lrange $sorted $half end]
+  set cut    [lindex [load_center [lindex $high 0]] $axis]
+  return [expr {[lindex $driver_xy $axis] >= $cut ? $low : $high}]
+}
+
+set trunk_splits {}
+foreach entry [report_trunk_slews before] {
+  lassign $entry net driver worst at
+  if {$worst <= $trunk_limit} break
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^clk_trunk_4_\d+$} [$driver getName]] || [llength $loads] < 2} {
+    puts [format "skew: trunk net %s kept at %.3f ns: driver %s, %d loads" [$net getName] $worst \
+            [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}] [llength $loads]]
+    continue
+  }
+  puts [format "skew: trunk net %s split, %.3f ns at %s" [$net getName] $worst $at]
+  lappend trunk_splits $driver [far_loads $loads [load_center [$driver findITerm X]]]
+}
+puts "skew: [expr {[llength $trunk_splits] / 2}] trunk nets over $trunk_limit ns split"
+
+if {![llength $chosen] && ![llength $trunk_splits]} {
   puts "skew: nothing changed, the database is not written"
   exit 0
 }
@@ -185,6 +298,7 @@ remove_fillers
 global_route -start_incremental
 set before [locations]
 set dirty  [dict create]
+set copies {}
 set master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach {inst term} $chosen {
   set clock  [$inst findITerm $term]
@@ -203,7 +317,36 @@ foreach {inst term} $chosen {
   dict set dirty [$source getName] $source
   dict set dirty [$net getName] $net
 }
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {[llength $trunk_splits] && $trunk_rule eq "NULL"} {
+  error "skew: no clock_trunk rule in the database"
+}
+set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
+foreach {driver far} $trunk_splits {
+  set input  [[$driver findITerm A] getNet]
+  set source [[$driver findITerm X] getNet]
+  set name   "[$driver getName]_split"
+  set copy   [odb::dbInst_create $block $buf16 $name]
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $net setNonDefaultRule $trunk_rule
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set dirty [$input getName] $input
+  dict set dirty [$source getName] $source
+  dict set dirty [$net getName] $net
+  lappend copies $copy
+}
 detailed_placement
+foreach copy $copies {
+  $copy setPlacementStatus FIRM
+}
 set after [locations]
 set moved 0
 foreach inst [$block getInsts] {
@@ -264,6 +407,10 @@ for {set pass 0} {1} {incr pass} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 flop_arrivals after
+set slews [report_trunk_slews after]
+if {[lindex $slews 0 2] > 0.29} {
+  puts [format "skew: trunk slew still over 0.29 ns: %.3f ns at %s" [lindex $slews 0 2] [lindex $slews 0 3]]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/skew_antennas.log
 
 # A net with two or more pins and no wire is an open that the router left.
