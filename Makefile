@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views clock-power full-outline full-outline-case full-sources full-sources-check full-sources-check-bad check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
+.PHONY: all synth floorplan place cts route final eco signoff views antenna-gds antenna-gds-bad clock-power full-outline full-outline-case full-sources full-sources-check full-sources-check-bad check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -149,6 +149,29 @@ reset-sim-bad:
 	status=$$?; grep -E '^(FAIL|ERROR)' $(SIM)/reset_sim_bad/check.log; \
 	if [ $$status -ne 1 ]; then echo "reset_sim exited with $$status on an unreset register"; exit 1; fi
 	while read -r line; do grep -qF "$$line" $(SIM)/reset_sim_bad/check.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/reset_sim_unreset/expected.txt
+
+# Cumulative antenna ratios on the final GDS, the metal and gates inside the
+# memories included, where a driver or diode protects a gate only from the
+# metal that joins it (scripts/antenna_gds.py, the kit's deck changed at run
+# time). It takes over half an hour on either revision.
+ANTENNA_CASE = tests/cases/antenna_strict
+
+antenna-gds:
+	mkdir -p $(STACHECKS)
+	python3 scripts/antenna_gds.py $(SIGNED)/6_final.gds geranium_jd $(STACHECKS)/antenna_gds
+
+# The check must fail (exit 1) on its case and name the two gates whose
+# plate has no diffusion on Metal2, the one joined only through Metal3
+# among them, and neither the small plate nor the one with its diode.
+antenna-gds-bad:
+	mkdir -p $(STACHECKS)/bad
+	python3 $(ANTENNA_CASE)/make_case.py $(STACHECKS)/bad/antenna_case.gds
+	python3 scripts/antenna_gds.py $(STACHECKS)/bad/antenna_case.gds antenna_case $(STACHECKS)/bad/antenna_gds \
+	  > $(STACHECKS)/bad/antenna_gds.txt; \
+	status=$$?; cat $(STACHECKS)/bad/antenna_gds.txt; \
+	if [ $$status -ne 1 ]; then echo "antenna_gds exited with $$status on its case"; exit 1; fi
+	grep -E '^(FAIL|note):' $(STACHECKS)/bad/antenna_gds.txt > $(STACHECKS)/bad/antenna_gds_lines.txt || true
+	diff $(ANTENNA_CASE)/expected.txt $(STACHECKS)/bad/antenna_gds_lines.txt
 
 # The ECO stage's opens check must list the one net in two pieces of its
 # case, and fail (exit 1) on the same file cut short.
@@ -326,7 +349,7 @@ signoff:
 # does not measure. Every check runs, and the target fails if any of them
 # failed.
 OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad \
-             scan-shift scan-shift-bad reset-sim reset-sim-bad
+             scan-shift scan-shift-bad reset-sim reset-sim-bad antenna-gds antenna-gds-bad
 
 .PHONY: signoff-full signoff-narrow
 
