@@ -512,6 +512,21 @@ back 14 flip-flops, rerouted three trunk taps that the router had left in
 pieces, and read the latest flip-flop at 2.939 ns, the earliest at 2.373
 ns and the skew at 0.566 ns on its last extraction.
 
+The clock slew limits of the SDC hold every pin of the clock network, the
+trunk's loads among them. The ECO stage leaves the trunk nets as the tree
+stage built them, and their drivers are sg13g2_buf_16 already, so a tap's
+loads, the gates of its field and the balance buffers ahead of them, see
+the slew of the tap's whole wire. On the skew step's own extraction, a
+tap with a load over 0.27 ns at the slow corner gets a second
+sg13g2_buf_16 beside it, fed from the tap's input, which drives the half
+of the tap's loads farther from the tap on a trunk net of its own; the
+0.02 ns kept under the 0.29 ns limit covers the difference between the
+step's extraction and sign-off's. The copy stands at the tap's level, so
+each load keeps its number of cells from the root. The nets above the
+taps each run to two loads at one place, where a second driver would add
+a second wire of the same length, so they are not split; the step prints
+the worst trunk slew before and after.
+
 The buffers below the taps are sized by their loads. In release 1.0 the
 tree builder chose sg13g2_buf_16 for almost every buffer, and the clock
 network took 40.94 mW of the block's 101.66 mW at the typical corner over
@@ -763,6 +778,20 @@ symbol output in the east. The rx pins sit on the west edge and the sym pins
 on the east edge, both within the spine. Every north pin lies west of x =
 1,404 um. Each pocket keeps a placement blockage along its strips' pin edges
 for capture registers only.
+
+The memories' input pins carry the memory's own wire (its LEF's
+ANTENNAPARTIALMETALAREA) besides the route, and on the wafer a driver or
+diode protects a gate only from the metal that joins it. The router's
+antenna check does not see the gates and metal inside the macros. Ahead
+of global routing, every input pin of a memory and every cell input that
+a memory output drives gets an antenna diode (sg13g2_antennanp) in the
+nearest free sites beside it (flow/hooks/macro_diodes.tcl), so that the
+router joins it near its pin and a later route of the net keeps it. The
+legalizer takes the rows of the pin edges' blockages as blocked, so a
+pin's diode stands just outside its blockage, about 28 to 35 um from the
+pin. The check antenna-gds measures the cumulative ratios on each final
+GDS with the macros' gates and metal, a diffusion counting only from the
+layer that joins it (scripts/antenna_gds.py).
 
 11 Second revision
 ==================

@@ -247,7 +247,9 @@ ends the session, and make resumes the stage at that round's start in a
 new session (the second revision's round 5, runs n18 and n19). After the
 stage, each flip-flop more than 0.55 ns ahead of its clock's latest gets
 a buffer of its own where its slack allows (flow/skew.tcl, run r21s;
-Design Specification, section 9.1). Then each gap narrower than the
+Design Specification, section 9.1), and a trunk tap with a load over
+0.27 ns at the slow corner gets a second sg13g2_buf_16 beside it for its
+far half of loads. Then each gap narrower than the
 layer's spacing between two shapes of
 one net gets a patch of the net's metal (flow/notches.py; run n19d's
 sign-off failed on one such notch on Metal5). Fill, the flow's final
@@ -326,10 +328,11 @@ project's sign-off.
 | `make full-outline`, `make full-outline-case` | the full outline's core at 43% and 1.5:1 from the signed layout's area, or from run v1's area in tests/cases |
 | `make pin-table` | the pin table of both revisions for doc/integration.rst |
 | `make pin-order FULL=V` | east pin order of both revisions side by side, and its `-bad` twin |
+| `make antenna-gds`, `make antenna-gds-bad` | cumulative antenna ratios on the final GDS, a diode counting only from the metal that joins it, and the check on its case (over half an hour on a revision) |
 
 The own checks are `check-clocks`, `utilization`, `idle-power`,
-`scan-shift` and `reset-sim`, each with a `-bad` target that shows it
-failing on a bad input from tests/cases.
+`scan-shift`, `reset-sim` and `antenna-gds`, each with a `-bad` target
+that shows it failing on a bad input from tests/cases.
 
 The test command, which CI runs through `.ci/run`, is:
 
