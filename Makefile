@@ -343,27 +343,30 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK   = build/signoff.lock
 
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-full signoff-narrow
+	$(MAKE) --no-print-directory -j2 signoff-full signoff-narrow || \
+	  { echo "make signoff: failed; the lines 'signoff-full FAILED' and 'signoff-narrow FAILED' above name what"; exit 1; }
 
 # The sign-off of one revision, then the project's own checks of what it
 # does not measure. Every check runs, and the target fails if any of them
-# failed.
+# failed, with a last line that names each failed check.
 OWN_CHECKS = check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad \
              scan-shift scan-shift-bad reset-sim reset-sim-bad antenna-gds antenna-gds-bad
 
 .PHONY: signoff-full signoff-narrow
 
 signoff-full: eco
-	status=0; \
+	failed=; \
 	for check in full-sources-check full-sources-check-bad; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed="$$failed $$check"; }; \
 	done; \
 	mkdir -p build; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/geranium_jd.toml -D variant=$(VARIANT)eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || \
+	  failed="$$failed signoff-run"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed="$$failed $$check"; }; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "signoff-full FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-full: sign-off and every own check passed"
 
 # ----------------------------------------------------------------------------
 # Second revision
@@ -513,17 +516,18 @@ NARROW_CHECKS = FULL=$(FULL) VARIANT=$(NARROW) UTIL_LIMIT=$(NARROW_TARGET) SIGNO
                 STACHECKS=build/stachecks_narrow SIM=$(WORK)/sim_narrow
 
 signoff-narrow: narrow eco
-	status=0; \
+	failed=; \
 	for check in narrow-width narrow-width-bad narrow-sources-check narrow-sources-check-bad check-floorplan-narrow; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed="$$failed $$check"; }; \
 	done; \
 	mkdir -p build; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/geranium_jd_narrow.toml -D full=$(FULL) -D variant=$(NARROW)eco \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-run"; \
 	for check in $(OWN_CHECKS) pin-order pin-order-bad; do \
-	  $(MAKE) --no-print-directory $$check $(NARROW_CHECKS) || { echo "own check $$check: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(NARROW_CHECKS) || { echo "own check $$check: FAILED"; failed="$$failed $$check"; }; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "signoff-narrow FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-narrow: sign-off and every own check passed"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
