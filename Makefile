@@ -14,7 +14,7 @@ OPENROAD   = openroad -no_splash -no_init -exit
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place cts route final eco signoff views antenna-gds antenna-gds-bad clock-power full-outline full-outline-case full-sources full-sources-check full-sources-check-bad check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
+.PHONY: all synth floorplan place cts route final eco eco-resume eco-end signoff views antenna-gds antenna-gds-bad clock-power full-outline full-outline-case full-sources full-sources-check full-sources-check-bad check-clocks check-clocks-bad utilization utilization-bad idle-power idle-power-bad scan-shift scan-shift-bad reset-sim reset-sim-bad check-place check-floorplan check-floorplan-bad early clean-flow spef-opens-bad notches-case
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -82,6 +82,29 @@ eco: final
 	  echo "eco: the stage resumes with $$resume"; \
 	  export $$resume; stem=5_4_eco_resume_$$ECO_START_ROUND; \
 	done
+	$(MAKE) --no-print-directory eco-end
+
+# The stage from the kept start of round ROUND of an earlier run of it,
+# with that round's parasitics (the healed ones where the round's opens
+# were rerouted), then the steps after it: for a session that ended while
+# the stage ran.
+eco-resume:
+	test -n "$(ROUND)" && test -f $(SIGNED)/eco_round_$(ROUND).odb
+	rm -f $(SIGNED)/eco_resume.txt; \
+	spef=$(SIGNED)/eco_round_$(ROUND); \
+	[ -f $${spef}_healed_slow.spef ] && spef=$${spef}_healed; \
+	test -f $${spef}_slow.spef && test -f $${spef}_fast.spef || { echo "eco-resume: no parasitics of round $(ROUND)"; exit 1; }; \
+	resume="ECO_START_ROUND=$(ROUND) ECO_SPEF_slow=$$(realpath $${spef}_slow.spef) ECO_SPEF_fast=$$(realpath $${spef}_fast.spef)"; \
+	while :; do \
+	  echo "eco: the stage resumes with $$resume"; \
+	  export $$resume; \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_resume_$$ECO_START_ROUND && break; \
+	  [ -f $(SIGNED)/eco_resume.txt ] || exit 1; \
+	  resume=$$(cat $(SIGNED)/eco_resume.txt); rm $(SIGNED)/eco_resume.txt; \
+	done
+	$(MAKE) --no-print-directory eco-end
+
+eco-end:
 	$(ORFS_ECO) run RUN_SCRIPT=flow/skew.tcl RUN_LOG_NAME_STEM=5_4_skew
 	ODB=$(SIGNED)/5_route.odb REPORT=$(SIGNED)/notches.txt openroad -python -no_splash -exit flow/notches.py
 	$(ORFS_ECO) run RUN_SCRIPT=flow/rows.tcl RUN_LOG_NAME_STEM=5_5_rows
@@ -405,7 +428,7 @@ FULL_CORE_WIDTH  := $(shell awk '$$1 == "export" && $$2 == "CORE_WIDTH" { print 
 NARROW_DERIVE     = python3 scripts/narrow_outline.py $(NARROW_AREA) --source-height $(NARROW_AREA_CORE) \
                     --height $(FULL_CORE_HEIGHT) --full-width $(FULL_CORE_WIDTH) --target $(NARROW_TARGET)
 
-.PHONY: narrow narrow-place narrow-width narrow-width-derive narrow-width-bad narrow-sources narrow-sources-check \
+.PHONY: narrow narrow-resume narrow-place narrow-width narrow-width-derive narrow-width-bad narrow-sources narrow-sources-check \
         narrow-sources-check-bad check-floorplan-narrow pin-order pin-order-bad pin-table
 
 # The chains are stitched in the global placement hook, so the netlist is
@@ -431,6 +454,9 @@ narrow-place: $(NARROW_WORK)/stitched.v
 
 narrow: $(NARROW_WORK)/stitched.v
 	$(MAKE) --no-print-directory eco $(NARROW_FLOW)
+
+narrow-resume:
+	$(MAKE) --no-print-directory eco-resume ROUND=$(ROUND) $(NARROW_FLOW)
 
 # The width from r20's area alone, which needs no build (run in CI)
 narrow-width-derive:

@@ -315,6 +315,7 @@ project's sign-off.
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | clock tree, routing, fill, final report and GDS |
 | `make eco` | repair on the routed database (resumed at a round whose repair stops), skew step, notch filler, final report and GDS |
+| `make eco-resume ROUND=N`, `make narrow-resume ROUND=N FULL=V` | the ECO stage again from the kept start of its round N (eco_round_N.odb and that round's parasitics) of an earlier run, then the skew step, notch filler, final report and GDS |
 | `make notches-case` | the notch filler on its case, and on the case closed |
 | `make signoff` | both revisions side by side to GDS, `signoff run` on each, then every own check and its bad input (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make signoff-full`, `make signoff-narrow` | the same for one revision |
