@@ -107,6 +107,15 @@ v1c   92e2749+     rebuild of 1.0,     +0.047    0.0       +0.074     .         
 v1c   92e2749+     rebuild of 1.0,     +0.008    0.0       +0.062     .         .    .           92,224
                    narrow, ECO end;
                    clock check
+r23   03d683a      memory diodes,      -1.28     -73.0     .          0         0    .           92,224
+                   routed
+r23   914d4f8      ECO round 3 start   -0.018    0.0       +0.078     .         .    .           92,224
+                   (stage not ended)
+n23   03d683a      memory diodes,      -0.76     -22.3     .          0         0    .           92,224
+                   narrow, routed
+n23   914d4f8      narrow, ECO round   -0.014    0.0       +0.072     .         .    .           92,224
+                   3 start (stage not
+                   ended)
 ====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -208,3 +217,9 @@ and n19d's clock figures.
 * r22_rtl.rst
 * v1b_clock_mean.rst
 * v1c_clock_mean.rst
+
+Runs r23 and n23 (r23_diodes.rst) are both revisions built from
+synthesis with the memories' antenna diodes (commit 03d683a's flow); the
+routed rows are the flow's final report ahead of the ECO stage, and the
+ECO rows the stage's own figures at its third round's start, the last
+state reached in the session of the record.

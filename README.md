@@ -31,10 +31,12 @@ holds r21s's and n21's.
 
 HEAD is open: release 1.1 sizes the clock tree to its loads so that busy
 power is at most 85 mW on each revision, with every target of release 1.0
-unchanged. Both revisions are built and each gives SIGNOFF PASS with
-every own check passing (runs r21s and n21, runs/r21_sized.rst), but the
-clean-checkout release run has not been made, so 1.1 is not declared. At
-HEAD:
+unchanged. Both revisions, built with the flow of commits f5cd721 and
+051d2dc, gave SIGNOFF PASS with every own check passing (runs r21s and
+n21, runs/r21_sized.rst). HEAD's flow adds the memories' antenna diodes
+and the trunk tap split for the known issues below, and has not been built
+to sign-off; the clean-checkout release run has not been made, so 1.1 is
+not declared. At HEAD:
 
 - Done: the buffer sizing rule and the clock transition limits (0.29,
   0.25 and 0.20 ns at the slow, typical and fast corners) in the Design
@@ -112,6 +114,34 @@ HEAD:
   release 1.0 whose ECO stages repeated release 1.0's rounds and whose
   final databases, on sign-off's parasitics, give r19's and n19d's latest
   arrival, skew and memory offsets for both clocks at both corners.
+
+- Since runs r21s and n21 the flow places an antenna diode beside every
+  memory input pin and every cell input that a memory output drives
+  (commit 03d683a), and the skew step splits a trunk tap whose loads see
+  over 0.27 ns at the slow corner (commit 4ee947f), for the known issues
+  below. Runs r23 and n23 (runs/r23_diodes.rst) built both revisions with
+  them to the ECO stage's third round; neither stage has ended, so HEAD's
+  flow has no final layout, sign-off run or own check yet.
+
+Known issues, by the names under which they were measured on a
+clean-checkout build of commit 8d70899 (not by `signoff run`, which passed
+there); each is open at HEAD until a build of HEAD's flow is measured:
+
+- geranium_jd:electrical:slew/func/slow_1p08V_125C and
+  geranium_jd:electrical:slew/shift/slow_1p08V_125C: 1 pin over the SDC's
+  clock-path limit, u_solver_core_u_crossbar_g_memory__0___u_memory_gate_u_cell_balance_0/A
+  at 0.2903 ns against 0.29 ns, on a trunk tap's net. The skew step's tap
+  split is meant for it; no build has reached the step yet.
+- geranium_jd_narrow antenna on the final GDS, with the memories' own
+  gates and metal, a diffusion counting only from the metal that joins
+  it: memory 12's A_BIST_ADDR[6] (250) and A_BIST_ADDR[1] (229) on
+  Metal3, against 200. On n23's layout ahead of the ECO stage, `make
+  antenna-gds`'s script finds no gate inside a memory over 200, but 249
+  standard-cell gates over 220 on nets that the ECO stage repairs; the
+  final GDS of either revision has not been checked.
+- `make signoff` exited 2 there; the output quoted from that run does not
+  show which check failed. Each revision's target now ends with a line
+  that names every failed check.
 
 signoff/pending is empty. Figures below name their runs.
 
