@@ -81,10 +81,11 @@ others (13 kinds)  39
 =================  =====
 
 The largest ratio, 857 on Metal4, is at the input buffer of scan_in[6],
-whose net has no driver cell in the block. These gates are on the nets
-of section 2 that the ECO stage repairs; this layout is not the one
-signed off, and the check on each final GDS (``make antenna-gds``) was
-not run.
+whose net has no driver cell in the block. Each of the 120 cells with a
+gate over 220 has a pin in check_antennas' report after detailed routing
+(the 129 nets of section 2), whose nets the ECO stage's antenna rounds
+take up. This layout is not the one signed off, and the check on each
+final GDS (``make antenna-gds``) was not run.
 
 4 ECO stage
 ===========
