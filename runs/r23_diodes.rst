@@ -87,6 +87,15 @@ gate over 220 has a pin in check_antennas' report after detailed routing
 take up. This layout is not the one signed off, and the check on each
 final GDS (``make antenna-gds``) was not run.
 
+A probe then wrote a GDS from each revision's round 3 start database
+(section 4) with the flow's def2stream.py and klayout.lyt, without the
+flow's empty-cell allowance, and ran the script on both: 0 report items
+each. The same conversion of n23's database ahead of the ECO stage also
+gave 0 report items, where the flow's own GDS of that database gives
+1,169, so the conversion loses what the check measures and the probe
+says nothing about the antenna ratios after the ECO stage's antenna
+rounds. The cause was not looked into.
+
 4 ECO stage
 ===========
 
@@ -112,9 +121,11 @@ mending buffered memory output nets over the capacitance that it allows
 at a memory output (60.8 fF): 9 and 3 on r23, 15 and 3 on n23, each net
 with two loads.
 
-The round databases (``eco_round_N.odb``) and their parasitics stay in
-the build folder, from which ``make eco-resume ROUND=N`` and ``make
-narrow-resume ROUND=N FULL=base`` go on.
+Both stages were stopped in round 3, to leave the cores to the probe
+of section 3 and to a CI run. The round databases (``eco_round_N.odb``,
+N up to 3) and their parasitics were in the build folder when this
+record was written; ``make eco-resume ROUND=N`` and ``make narrow-resume
+ROUND=N FULL=base`` go on from them.
 
 5 Open
 ======

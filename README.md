@@ -120,7 +120,7 @@ not declared. At HEAD:
   (commit 03d683a), and the skew step splits a trunk tap whose loads see
   over 0.27 ns at the slow corner (commit 4ee947f), for the known issues
   below. Runs r23 and n23 (runs/r23_diodes.rst) built both revisions with
-  them to the ECO stage's third round; neither stage has ended, so HEAD's
+  them into the ECO stage's third round, where both were stopped, so HEAD's
   flow has no final layout, sign-off run or own check yet.
 
 Known issues, by the names under which they were measured on a
