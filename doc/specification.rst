@@ -521,7 +521,11 @@ tap with a load over 0.27 ns at the slow corner gets a second
 sg13g2_buf_16 beside it, fed from the tap's input, which drives the half
 of the tap's loads farther from the tap on a trunk net of its own; the
 0.02 ns kept under the 0.29 ns limit covers the difference between the
-step's extraction and sign-off's. The copy stands at the tap's level, so
+step's extraction and sign-off's. The step counts as trunk nets every
+clock net that a trunk cell drives, with or without the rule, since a tap
+net that the ECO stage or the step found in pieces is routed again
+without it and the ECO stage's slew repair leaves it alone; the copy's
+net takes the rule of the tap's net. The copy stands at the tap's level, so
 each load keeps its number of cells from the root. The nets above the
 taps each run to two loads at one place, where a second driver would add
 a second wire of the same length, so they are not split; the step prints

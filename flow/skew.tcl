@@ -169,20 +169,30 @@ puts "skew: [expr {[llength $chosen] / 2}] registers held back, $kept kept for t
 # (clk_trunk_4_*) are split: the nets above them run to two loads at one
 # place, where a second driver would run a second wire of the same length.
 # Another trunk net over the limit is reported and left as it is.
+# A trunk net is a clock net under the rule or driven by a trunk cell
+# (clk_trunk_*): a trunk net that the ECO stage or this step found open is
+# routed again without the rule (flow/eco.tcl, proc heal), and the ECO
+# stage's clock slew repair leaves every net of a trunk cell to this step,
+# so such a net is measured and split here like the others. The copy's net
+# takes the rule of the net it is split from.
 set trunk_limit 0.27
 
 proc ::trunk_slews {} {
   set slews {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
-    set worst  0.0
-    set at     ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-        continue
       }
+    }
+    if {[$net getNonDefaultRule] eq "NULL" &&
+        ($driver eq "" || ![regexp {^clk_trunk_} [$driver getName]])} continue
+    set worst  0.0
+    set at     ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL" || $pin eq ""} {
         error "skew: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -204,11 +214,17 @@ proc ::trunk_slews {} {
 proc ::report_trunk_slews {label} {
   set slews [trunk_slews]
   if {![llength $slews]} {
-    error "skew: no clock net carries the trunk rule"
+    error "skew: no trunk net in the block"
   }
   lassign [lindex $slews 0] net driver worst at
-  puts [format "skew %s: worst trunk slew %.3f ns at %s (%s), %d trunk nets" \
-          $label $worst $at [$net getName] [llength $slews]]
+  set ruled 0
+  foreach entry $slews {
+    if {[[lindex $entry 0] getNonDefaultRule] ne "NULL"} {
+      incr ruled
+    }
+  }
+  puts [format "skew %s: worst trunk slew %.3f ns at %s (%s), %d trunk nets, %d of them under the rule" \
+          $label $worst $at [$net getName] [llength $slews] $ruled]
   return $slews
 }
 
@@ -317,10 +333,6 @@ foreach {inst term} $chosen {
   dict set dirty [$source getName] $source
   dict set dirty [$net getName] $net
 }
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {[llength $trunk_splits] && $trunk_rule eq "NULL"} {
-  error "skew: no clock_trunk rule in the database"
-}
 set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
 foreach {driver far} $trunk_splits {
   set input  [[$driver findITerm A] getNet]
@@ -331,7 +343,9 @@ foreach {driver far} $trunk_splits {
   $copy setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  $net setNonDefaultRule $trunk_rule
+  if {[$source getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$source getNonDefaultRule]
+  }
   [$copy findITerm A] connect $input
   [$copy findITerm X] connect $net
   foreach iterm $far {
