@@ -529,7 +529,10 @@ net takes the rule of the tap's net. The copy stands at the tap's level, so
 each load keeps its number of cells from the root. The nets above the
 taps each run to two loads at one place, where a second driver would add
 a second wire of the same length, so they are not split; the step prints
-the worst trunk slew before and after.
+the worst trunk slew before and after. Since no later step repairs
+antennas, the step then places diodes on the nets that the router's
+antenna check names after its own routing, three rounds at most, as the
+ECO stage's antenna rounds do.
 
 The buffers below the taps are sized by their loads. In release 1.0 the
 tree builder chose sg13g2_buf_16 for almost every buffer, and the clock

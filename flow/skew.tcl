@@ -14,8 +14,9 @@
 # beside it, if its hold slack and the setup slack of its outputs leave room
 # for the buffer's delay. The latest register, and so the insertion delay,
 # do not move. A trunk tap whose loads see more than the clock slew limit
-# allows is split (section Trunk slew below). Where no register is that
-# early and no tap is over, nothing is written.
+# allows is split (section Trunk slew below). The nets that the step routes
+# again get diodes where the antenna rule needs them. Where no register is
+# that early and no tap is over, nothing is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -386,6 +387,41 @@ foreach net [dict values $dirty] {
 puts "skew: $moved cells new or moved, [dict size $dirty] nets unrouted, $trunk of them trunk nets"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/skew_drc.rpt -verbose 1
+
+# The step's new routes can break the antenna rule on nets that the ECO
+# stage left clean, and no later step repairs antennas: diodes on the
+# nets that check_antennas names, as in the ECO stage's antenna rounds
+# (flow/eco.tcl, proc antenna_rounds), three rounds at most.
+proc ::instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+for {set round 0} {$round < 3} {incr round} {
+  set before [instance_states]
+  if {![repair_antennas -ratio_margin 20]} break
+  set after [instance_states]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "skew: antenna round $round, [dict size $touched] nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/skew_drc.rpt -verbose 1
+}
 
 # The router's rewrite can leave nets under the trunk rule in pieces that it
 # does not report, as in the ECO stage (flow/eco.tcl): the first version of
