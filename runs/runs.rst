@@ -116,6 +116,14 @@ n23   03d683a      memory diodes,      -0.76     -22.3     .          0         
 n23   914d4f8      narrow, ECO round   -0.014    0.0       +0.072     .         .    .           92,224
                    3 start (stage not
                    ended)
+r24   a1646f1      rebuild, routed     -1.28     -73.0     .          0         0    .           92,224
+r24   a1646f1      ECO round 1 start   -1.996    -301.2    -0.118     .         .    .           92,224
+                   (stage not ended)
+n24   a1646f1      rebuild, narrow,    -0.76     -22.3     .          0         0    .           92,224
+                   routed
+n24   a1646f1      narrow, ECO round   -1.512    -170.1    -0.056     .         .    .           92,224
+                   1 start (stage not
+                   ended)
 ====  ===========  ==================  ========  ========  =========  ========  ===  ==========  ======
 
 Run n14 (flow variant n14t) is a trial of the second revision from run
@@ -217,9 +225,16 @@ and n19d's clock figures.
 * r22_rtl.rst
 * v1b_clock_mean.rst
 * v1c_clock_mean.rst
+* r23_diodes.rst
+* r24_trunk_nets.rst
 
 Runs r23 and n23 (r23_diodes.rst) are both revisions built from
 synthesis with the memories' antenna diodes (commit 03d683a's flow); the
 routed rows are the flow's final report ahead of the ECO stage, and the
 ECO rows the stage's own figures at its third round's start, the last
 state reached in the session of the record.
+
+Runs r24 and n24 (r24_trunk_nets.rst) are both revisions built again
+from synthesis with commit a1646f1's flow; their routed and ECO rows are
+read as r23's and n23's are, and the ECO rows give the last round start
+that the record names.

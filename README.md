@@ -119,9 +119,17 @@ not declared. At HEAD:
   memory input pin and every cell input that a memory output drives
   (commit 03d683a), and the skew step splits a trunk tap whose loads see
   over 0.27 ns at the slow corner (commit 4ee947f), for the known issues
-  below. Runs r23 and n23 (runs/r23_diodes.rst) built both revisions with
-  them into the ECO stage's third round, where both were stopped, so HEAD's
-  flow has no final layout, sign-off run or own check yet.
+  below. The skew step counts as trunk nets every clock net that a trunk
+  cell drives, with or without the Metal5 rule, so that a tap net routed
+  again without the rule is measured and split too (commit 58ff1cc), and
+  places diodes where its own routing breaks the antenna rule (commit
+  ee3f369). Runs r23 and n23 (runs/r23_diodes.rst) built both revisions
+  into the ECO stage's third round; runs r24 and n24
+  (runs/r24_trunk_nets.rst) built them again from synthesis into the ECO
+  stage, with the same figures, and neither stage ended in its session.
+  HEAD's flow has no final layout, sign-off run or own check yet. The
+  last layout that finished is the clean-checkout build of commit 8d70899
+  measured below; release 1.0 (commit 92e2749) stands signed off.
 
 Known issues, by the names under which they were measured on a
 clean-checkout build of commit 8d70899 (not by `signoff run`, which passed
@@ -131,7 +139,8 @@ there); each is open at HEAD until a build of HEAD's flow is measured:
   geranium_jd:electrical:slew/shift/slow_1p08V_125C: 1 pin over the SDC's
   clock-path limit, u_solver_core_u_crossbar_g_memory__0___u_memory_gate_u_cell_balance_0/A
   at 0.2903 ns against 0.29 ns, on a trunk tap's net. The skew step's tap
-  split is meant for it; no build has reached the step yet.
+  split is meant for it; no build has reached the step yet, and the step
+  has run only on r24's routed database ahead of the ECO stage.
 - geranium_jd_narrow antenna on the final GDS, with the memories' own
   gates and metal, a diffusion counting only from the metal that joins
   it: memory 12's A_BIST_ADDR[6] (250) and A_BIST_ADDR[1] (229) on
