@@ -32,7 +32,9 @@ scratch flow variants with 4 threads (section 3).
 2 Rebuild
 =========
 
-Every figure below equals run r23's and n23's (runs/r23_diodes.rst):
+Every figure below that run r23's record gives (runs/r23_diodes.rst)
+equals r23's and n23's; that record gives the global route's antenna
+repair as nets, not diodes, so that row was not compared:
 
 ===========================================  ===============  ===============
 Figure                                       r24              n24
